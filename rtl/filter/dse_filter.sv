@@ -35,6 +35,164 @@ module dse_filter
   output logic                        key_droppable
 );
 
-  // body to be written
+  localparam int ROW_QUEUE_DEPTH = 8;
+  localparam int TAG_W = $clog2(ROW_QUEUE_DEPTH);
+  localparam int LANE_W = $clog2(NUM_LANES);
+
+  assign scan_out = '0;
+
+  // row length in words, registered to keep the configuration input off the framing paths
+  logic [4:0] row_last_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_last_index <= 5'd3;
+    end
+    else begin
+      row_last_index <= 5'(cfg_row_len - 6'd1);
+    end
+  end
+
+  // term and table registers
+  logic [NUM_TERMS-1:0][10:0] term_cfg;
+  logic [NUM_TERMS-1:0][63:0] term_const;
+  logic [TABLE_ENTRIES-1:0]   table_bits;
+
+  dse_filter_regs u_regs (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .cfg_key_sel(cfg_key_sel),
+    .reg_valid(reg_valid),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .term_cfg(term_cfg),
+    .term_const(term_const),
+    .table_bits(table_bits),
+    .key_op(key_op),
+    .key_signed(key_signed),
+    .key_const(key_const),
+    .key_droppable(key_droppable)
+  );
+
+  // lanes
+  logic [NUM_LANES-1:0]                head_valid;
+  logic [NUM_LANES-1:0][255:0]         head_data;
+  logic [NUM_LANES-1:0][TAG_W-1:0]     head_tag;
+  logic [NUM_LANES-1:0]                head_take;
+  logic [NUM_LANES-1:0]                decide_valid;
+  logic [TAG_W-1:0]                    decide_tag;
+  logic                                decide_pass;
+  logic [NUM_LANES-1:0]                status_valid;
+  logic [NUM_LANES-1:0][DESC_W-1:0]    status_desc;
+  logic [NUM_LANES-1:0][8:0]           status_rows;
+  logic [NUM_LANES-1:0]                status_take;
+
+  for (genvar n = 0; n < NUM_LANES; n++) begin : g_lane
+    dse_filter_lane #(
+      .ROW_QUEUE_DEPTH(ROW_QUEUE_DEPTH)
+    ) u_lane (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .row_last_index(row_last_index),
+      .dec_valid(dec_valid[n]),
+      .dec_ready(dec_ready[n]),
+      .dec_data(dec_data[64*n +: 64]),
+      .dec_end(dec_end[n]),
+      .dec_nodata(dec_nodata[n]),
+      .dec_desc(dec_desc[DESC_W*n +: DESC_W]),
+      .head_valid(head_valid[n]),
+      .head_data(head_data[n]),
+      .head_tag(head_tag[n]),
+      .head_take(head_take[n]),
+      .decide_valid(decide_valid[n]),
+      .decide_tag(decide_tag),
+      .decide_pass(decide_pass),
+      .slot_ready(slot_ready),
+      .slot_valid(slot_valid[n]),
+      .slot_data(slot_data[64*n +: 64]),
+      .status_valid(status_valid[n]),
+      .status_desc(status_desc[n]),
+      .status_rows(status_rows[n]),
+      .status_take(status_take[n])
+    );
+  end
+
+  // shared term evaluation and table lookup
+  dse_filter_eval #(
+    .ROW_QUEUE_DEPTH(ROW_QUEUE_DEPTH)
+  ) u_eval (
+    .clk(clk),
+    .rst_n(rst_n),
+    .term_cfg(term_cfg),
+    .term_const(term_const),
+    .table_bits(table_bits),
+    .head_valid(head_valid),
+    .head_data(head_data),
+    .head_tag(head_tag),
+    .head_take(head_take),
+    .decide_valid(decide_valid),
+    .decide_tag(decide_tag),
+    .decide_pass(decide_pass)
+  );
+
+  // page status, round-robin over lanes with a status waiting
+  logic              status_load;
+  logic              status_found;
+  logic [LANE_W-1:0] status_lane;
+  logic [LANE_W-1:0] status_next;
+  logic              sts_valid_q;
+
+  assign status_load = !sts_valid_q | slot_ready;
+
+  always_comb begin
+    status_found = 1'b0;
+    status_lane = status_next;
+    for (int i = 0; i < NUM_LANES; i++) begin
+      if (!status_found && status_valid[LANE_W'(status_next + LANE_W'(i))]) begin
+        status_found = 1'b1;
+        status_lane = LANE_W'(status_next + LANE_W'(i));
+      end
+    end
+  end
+
+  always_comb begin
+    status_take = '0;
+    status_take[status_lane] = status_load & status_found;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sts_valid_q <= 1'b0;
+      status_next <= '0;
+    end
+    else if (status_load) begin
+      sts_valid_q <= status_found;
+      if (status_found) begin
+        status_next <= status_lane + LANE_W'(1);
+      end
+    end
+  end
+
+  logic [DESC_W-1:0] chosen_desc;
+  logic [8:0]        chosen_rows;
+
+  assign chosen_desc = status_desc[status_lane];
+  assign chosen_rows = status_rows[status_lane];
+
+  always_ff @(posedge clk) begin
+    if (status_load && status_found) begin
+      sts_data[STS_LANE_LSB +: LANE_W] <= status_lane;
+      sts_data[STS_BAD_BIT] <= chosen_desc[DESC_BAD_BIT];
+      sts_data[STS_DROP_LSB +: DROP_W] <= chosen_desc[DESC_DROP_LSB +: DROP_W];
+      sts_data[STS_ROWS_LSB +: 9] <= chosen_rows;
+      sts_data[STS_SEQ_LSB +: SEQ_W] <= chosen_desc[DESC_SEQ_LSB +: SEQ_W];
+    end
+  end
+
+  assign sts_valid = sts_valid_q & rst_n;
 
 endmodule
