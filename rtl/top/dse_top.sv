@@ -298,7 +298,16 @@ module dse_top
   assign close_expected_total = close_expected + 15'(close_beats_add);
   assign close_desc[DESC_BAD_BIT] = close_bad | (close_dec_total > 18'(PAGE_BYTES)) | (close_received != close_expected_total) | (close_received != close_header);
 
-  assert property (@(posedge clk) disable iff (!core_rst_n) $onehot0(beat_valid));
+  // assertions hold only once a reset has been seen, since gate-level runs start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen) $onehot0(beat_valid));
 
   // lanes
   logic [3:0]          dec_valid;

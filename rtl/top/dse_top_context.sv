@@ -336,8 +336,17 @@ module dse_top_context
   end
 
   // one end word for every opened page
-  assert property (@(posedge clk) disable iff (!rst_n) end_write |-> ((phase == PHASE_INDEX) | (phase == PHASE_DATA) | page_start));
-  assert property (@(posedge clk) disable iff (!rst_n) (beat_valid & beat_last & page_open) |-> end_write);
-  assert property (@(posedge clk) disable iff (!rst_n) page_start |-> (phase == PHASE_IDLE));
+  // assertions hold only once a reset has been seen, since gate-level runs start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) end_write |-> ((phase == PHASE_INDEX) | (phase == PHASE_DATA) | page_start));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (beat_valid & beat_last & page_open) |-> end_write);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) page_start |-> (phase == PHASE_IDLE));
 
 endmodule

@@ -203,7 +203,16 @@ module dse_top_link
   assign lnk_end = end_go;
   assign lnk_desc = end_go ? end_queue[end_read_slot] : '0;
 
-  assert property (@(posedge clk) disable iff (!rst_n) data_write |-> ((held != 2'd2) | pop));
-  assert property (@(posedge clk) disable iff (!rst_n) end_write |-> ((end_count != 3'd4) | end_pop));
+  // assertions hold only once a reset has been seen, since gate-level runs start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) data_write |-> ((held != 2'd2) | pop));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) end_write |-> ((end_count != 3'd4) | end_pop));
 
 endmodule

@@ -103,6 +103,15 @@ module dse_top_output (
     status_word <= hold_status;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (hold_valid & ~transfer) |=> $stable(hold_data) & $stable(hold_slot_valid) & $stable(hold_status));
+  // assertions hold only once a reset has been seen, since gate-level runs start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (hold_valid & ~transfer) |=> $stable(hold_data) & $stable(hold_slot_valid) & $stable(hold_status));
 
 endmodule

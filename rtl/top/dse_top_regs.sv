@@ -238,6 +238,15 @@ module dse_top_regs
 
   assign drained = ~enable & ~busy;
 
-  assert property (@(posedge clk) disable iff (!rst_n) reg_valid |=> !reg_valid);
+  // assertions hold only once a reset has been seen, since gate-level runs start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) reg_valid |=> !reg_valid);
 
 endmodule
