@@ -140,13 +140,17 @@ module dse_filter
   );
 
   // page status, round-robin over lanes with a status waiting
-  logic              status_load;
+  // a status is taken whenever the skid register is empty, so slot_ready
+  // stays off the lanes' status queues
   logic              status_found;
   logic [LANE_W-1:0] status_lane;
   logic [LANE_W-1:0] status_next;
+  logic              status_skid_valid;
+  logic [31:0]       status_skid;
   logic              sts_valid_q;
-
-  assign status_load = !sts_valid_q | slot_ready;
+  logic              sts_free;
+  logic              sts_load;
+  logic              status_move;
 
   always_comb begin
     status_found = 1'b0;
@@ -159,40 +163,71 @@ module dse_filter
     end
   end
 
+  assign status_move = status_found & !status_skid_valid;
+  assign sts_free = !sts_valid_q | slot_ready;
+  assign sts_load = sts_free & (status_skid_valid | status_move);
+  assign sts_valid = sts_valid_q;
+
   always_comb begin
     status_take = '0;
-    status_take[status_lane] = status_load & status_found;
+    status_take[status_lane] = status_move;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sts_valid_q <= 1'b0;
       status_next <= '0;
+      status_skid_valid <= 1'b0;
+      sts_valid_q <= 1'b0;
     end
-    else if (status_load) begin
-      sts_valid_q <= status_found;
-      if (status_found) begin
+    else begin
+      if (status_move) begin
         status_next <= status_lane + LANE_W'(1);
+      end
+      status_skid_valid <= !sts_free & (status_skid_valid | status_move);
+      if (sts_free) begin
+        sts_valid_q <= status_skid_valid | status_move;
       end
     end
   end
 
+  // status word
   logic [DESC_W-1:0] chosen_desc;
-  logic [8:0]        chosen_rows;
+  logic [31:0]       chosen_word;
 
   assign chosen_desc = status_desc[status_lane];
-  assign chosen_rows = status_rows[status_lane];
 
-  always_ff @(posedge clk) begin
-    if (status_load && status_found) begin
-      sts_data[STS_LANE_LSB +: LANE_W] <= status_lane;
-      sts_data[STS_BAD_BIT] <= chosen_desc[DESC_BAD_BIT];
-      sts_data[STS_DROP_LSB +: DROP_W] <= chosen_desc[DESC_DROP_LSB +: DROP_W];
-      sts_data[STS_ROWS_LSB +: 9] <= chosen_rows;
-      sts_data[STS_SEQ_LSB +: SEQ_W] <= chosen_desc[DESC_SEQ_LSB +: SEQ_W];
-    end
+  always_comb begin
+    chosen_word = '0;
+    chosen_word[STS_LANE_LSB +: LANE_W] = status_lane;
+    chosen_word[STS_BAD_BIT] = chosen_desc[DESC_BAD_BIT];
+    chosen_word[STS_DROP_LSB +: DROP_W] = chosen_desc[DESC_DROP_LSB +: DROP_W];
+    chosen_word[STS_ROWS_LSB +: 9] = status_rows[status_lane];
+    chosen_word[STS_SEQ_LSB +: SEQ_W] = chosen_desc[DESC_SEQ_LSB +: SEQ_W];
   end
 
-  assign sts_valid = sts_valid_q & rst_n;
+  logic status_skid_clk;
+  logic sts_clk;
+
+  dse_clock_gate u_status_skid_gate (
+    .clk(clk),
+    .enable(status_move),
+    .test_enable(scan_en),
+    .gated_clk(status_skid_clk)
+  );
+
+  always_ff @(posedge status_skid_clk) begin
+    status_skid <= chosen_word;
+  end
+
+  dse_clock_gate u_sts_gate (
+    .clk(clk),
+    .enable(sts_load),
+    .test_enable(scan_en),
+    .gated_clk(sts_clk)
+  );
+
+  always_ff @(posedge sts_clk) begin
+    sts_data <= status_skid_valid ? status_skid : chosen_word;
+  end
 
 endmodule

@@ -40,60 +40,19 @@ module dse_filter_lane
   localparam int STATUS_DEPTH = 2;
   localparam int STATUS_W = $clog2(STATUS_DEPTH);
 
-  // input acceptance and row framing
+  // input register
+  // dec_valid arrives late in the cycle, so it feeds only this register and
+  // the ready select. The framing counters follow one cycle later.
   logic                ready_q;
   logic                accept;
-  logic                accept_data;
-  logic                accept_open;
-  logic                accept_end;
-  logic [4:0]          frame_count;
-  logic                frame_last;
-  logic [7:0]          accept_word_ptr;
-  logic [TAG_W:0]      accept_tag_ptr;
-  logic [STATUS_W:0]   accept_status_ptr;
-  logic [TAG_W-1:0]    accept_tag;
-
-  assign accept = dec_valid & ready_q;
-  assign accept_data = accept & !dec_nodata;
-  assign accept_open = accept & (frame_count == 5'd0);
-  assign accept_end = accept & dec_end;
-  assign frame_last = (frame_count == row_last_index);
-  assign accept_tag = accept_tag_ptr[TAG_W-1:0] - TAG_W'(frame_count != 5'd0);
-  assign dec_ready = ready_q & rst_n;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_count <= '0;
-      accept_word_ptr <= '0;
-      accept_tag_ptr <= '0;
-      accept_status_ptr <= '0;
-    end
-    else begin
-      if (accept) begin
-        if (dec_nodata || dec_end || frame_last) begin
-          frame_count <= '0;
-        end
-        else begin
-          frame_count <= frame_count + 5'd1;
-        end
-      end
-      accept_word_ptr <= accept_word_ptr + 8'(accept_data);
-      accept_tag_ptr <= accept_tag_ptr + (TAG_W+1)'(accept_open);
-      accept_status_ptr <= accept_status_ptr + (STATUS_W+1)'(accept_end);
-    end
-  end
-
-  // input register
   logic                in_valid;
   logic [63:0]         in_data;
   logic                in_end;
   logic                in_nodata;
   logic [DESC_W-1:0]   in_desc;
-  logic [4:0]          in_index;
-  logic                in_frame_last;
-  logic [TAG_W-1:0]    in_tag;
-  logic [6:0]          in_address;
-  logic [STATUS_W-1:0] in_status;
+
+  assign accept = dec_valid & ready_q;
+  assign dec_ready = ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,11 +68,47 @@ module dse_filter_lane
     in_end <= dec_end;
     in_nodata <= dec_nodata;
     in_desc <= dec_desc;
-    in_index <= frame_count;
-    in_frame_last <= frame_last;
-    in_tag <= accept_tag;
-    in_address <= accept_word_ptr[6:0];
-    in_status <= accept_status_ptr[STATUS_W-1:0];
+  end
+
+  // row framing
+  logic [4:0]          frame_count;
+  logic [7:0]          accept_word_ptr;
+  logic [TAG_W:0]      accept_tag_ptr;
+  logic [STATUS_W:0]   accept_status_ptr;
+  logic                in_open;
+  logic [4:0]          in_index;
+  logic                in_frame_last;
+  logic [TAG_W-1:0]    in_tag;
+  logic [6:0]          in_address;
+  logic [STATUS_W-1:0] in_status;
+
+  assign in_index = frame_count;
+  assign in_open = in_valid & (frame_count == 5'd0);
+  assign in_frame_last = (frame_count == row_last_index);
+  assign in_tag = accept_tag_ptr[TAG_W-1:0] - TAG_W'(frame_count != 5'd0);
+  assign in_address = accept_word_ptr[6:0];
+  assign in_status = accept_status_ptr[STATUS_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+      accept_word_ptr <= '0;
+      accept_tag_ptr <= '0;
+      accept_status_ptr <= '0;
+    end
+    else begin
+      if (in_valid) begin
+        if (in_nodata || in_end || in_frame_last) begin
+          frame_count <= '0;
+        end
+        else begin
+          frame_count <= frame_count + 5'd1;
+        end
+      end
+      accept_word_ptr <= accept_word_ptr + 8'(in_valid & !in_nodata);
+      accept_tag_ptr <= accept_tag_ptr + (TAG_W+1)'(in_open);
+      accept_status_ptr <= accept_status_ptr + (STATUS_W+1)'(in_valid & in_end);
+    end
   end
 
   logic                in_word;
@@ -249,26 +244,27 @@ module dse_filter_lane
   );
 
   // read pipeline
-  // the macro output holds its word until the slot register takes it, so a
-  // read may issue in any cycle in which that word moves on
+  // a macro word moves on only while the skid register is empty, and a read
+  // issues when the macro output is free or moving. This keeps slot_ready
+  // away from the macro and the row queue.
   logic                macro_valid;
-  logic                slot_free;
   logic                macro_move;
-  logic                macro_valid_next;
-  logic                slot_valid_next;
-  logic                slot_leave;
+  logic                skid_valid;
+  logic [63:0]         skid_data;
   logic                slot_valid_q;
+  logic                slot_free;
+  logic                slot_leave;
+  logic                slot_load;
 
-  assign slot_leave = slot_valid_q & slot_ready;
-  assign slot_free = !slot_valid_q | slot_ready;
-  assign macro_move = macro_valid & slot_free;
-  assign read_issue = row_ready & row_pass & (!macro_valid | slot_free);
+  assign macro_move = macro_valid & !skid_valid;
+  assign read_issue = row_ready & row_pass & (!macro_valid | !skid_valid);
   assign read_skip = row_ready & !row_pass;
   assign read_last = (read_index == row_last_index);
   assign row_pop = read_skip | (read_issue & read_last);
-  assign macro_valid_next = read_issue | (macro_valid & !macro_move);
-  assign slot_valid_next = macro_move | (slot_valid_q & !slot_ready);
-  assign slot_valid = slot_valid_q & rst_n;
+  assign slot_free = !slot_valid_q | slot_ready;
+  assign slot_leave = slot_valid_q & slot_ready;
+  assign slot_load = slot_free & (skid_valid | macro_move);
+  assign slot_valid = slot_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -276,6 +272,7 @@ module dse_filter_lane
       read_ptr <= '0;
       read_index <= '0;
       macro_valid <= 1'b0;
+      skid_valid <= 1'b0;
       slot_valid_q <= 1'b0;
     end
     else begin
@@ -291,41 +288,58 @@ module dse_filter_lane
       if (read_issue) begin
         read_index <= read_last ? 5'd0 : read_index + 5'd1;
       end
-      macro_valid <= macro_valid_next;
-      slot_valid_q <= slot_valid_next;
+      macro_valid <= read_issue | (macro_valid & !macro_move);
+      skid_valid <= !slot_free & (skid_valid | macro_move);
+      if (slot_free) begin
+        slot_valid_q <= skid_valid | macro_move;
+      end
     end
   end
 
+  logic                skid_clk;
   logic                slot_clk;
+
+  dse_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(macro_move),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= read_data;
+  end
 
   dse_clock_gate u_slot_gate (
     .clk(clk),
-    .enable(macro_move),
+    .enable(slot_load),
     .test_enable(scan_en),
     .gated_clk(slot_clk)
   );
 
   always_ff @(posedge slot_clk) begin
-    slot_data <= read_data;
+    slot_data <= skid_valid ? skid_data : read_data;
   end
 
   // page status queue
   // the descriptor is written when the page end arrives, and the row count
   // when the page's last row leaves the row queue
   logic [STATUS_DEPTH-1:0]              status_filled;
-  logic [STATUS_DEPTH-1:0][1:0]         status_wait;
+  logic [STATUS_DEPTH-1:0][2:0]         status_wait;
   logic [STATUS_DEPTH-1:0][8:0]         status_count;
   logic [STATUS_DEPTH-1:0][DESC_W-1:0]  status_word;
   logic [STATUS_W:0]                    status_fill_ptr;
   logic [STATUS_W:0]                    status_take_ptr;
   logic [8:0]                           rows_passed;
   logic                                 status_fill;
-  logic [1:0]                           fill_wait;
+  logic [2:0]                           fill_count;
+  logic [2:0]                           fill_wait;
   logic [STATUS_W-1:0]                  fill_slot;
   logic [STATUS_W-1:0]                  take_slot;
 
   assign status_fill = row_pop & entry_end[row_index];
-  assign fill_wait = 2'(macro_valid_next) + 2'(slot_valid_next);
+  assign fill_count = 3'(macro_valid) + 3'(skid_valid) + 3'(slot_valid_q) + 3'(read_issue);
+  assign fill_wait = slot_leave ? fill_count - 3'd1 : fill_count;
   assign fill_slot = status_fill_ptr[STATUS_W-1:0];
   assign take_slot = status_take_ptr[STATUS_W-1:0];
 
@@ -372,8 +386,8 @@ module dse_filter_lane
           if (status_take && take_slot == STATUS_W'(i)) begin
             status_filled[i] <= 1'b0;
           end
-          if (slot_leave && status_wait[i] != 2'd0) begin
-            status_wait[i] <= status_wait[i] - 2'd1;
+          if (slot_leave && status_wait[i] != 3'd0) begin
+            status_wait[i] <= status_wait[i] - 3'd1;
           end
         end
       end
@@ -390,46 +404,58 @@ module dse_filter_lane
     end
   end
 
-  assign status_valid = status_filled[take_slot] & (status_wait[take_slot] == 2'd0);
+  assign status_valid = status_filled[take_slot] & (status_wait[take_slot] == 3'd0);
   assign status_desc = status_word[take_slot];
   assign status_rows = status_count[take_slot];
 
   // room for one more word, row and page end
+  // the counts include the word in the input register, and the word at the
+  // port is added by a late select on accept
+  logic [7:0]          words_held;
+  logic [TAG_W:0]      rows_held;
+  logic [STATUS_W:0]   statuses_held;
+  logic                port_open;
   logic [7:0]          words_next;
   logic [TAG_W:0]      rows_next;
   logic [STATUS_W:0]   statuses_next;
+  logic                room_idle;
+  logic                room_accept;
 
-  assign words_next = accept_word_ptr + 8'(accept_data) - read_ptr;
-  assign rows_next = accept_tag_ptr + (TAG_W+1)'(accept_open) - row_ptr;
-  assign statuses_next = accept_status_ptr + (STATUS_W+1)'(accept_end) - status_take_ptr;
+  assign words_held = accept_word_ptr + 8'(in_word) - read_ptr;
+  assign rows_held = accept_tag_ptr + (TAG_W+1)'(in_open) - row_ptr;
+  assign statuses_held = accept_status_ptr + (STATUS_W+1)'(in_valid & in_end) - status_take_ptr;
+  assign port_open = in_valid ? (in_nodata | in_end | in_frame_last) : (frame_count == 5'd0);
+  assign words_next = words_held + 8'(!dec_nodata);
+  assign rows_next = rows_held + (TAG_W+1)'(port_open);
+  assign statuses_next = statuses_held + (STATUS_W+1)'(dec_end);
+  assign room_idle = !words_held[7] & !rows_held[TAG_W] & !statuses_held[STATUS_W];
+  assign room_accept = !words_next[7] & !rows_next[TAG_W] & !statuses_next[STATUS_W];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end
     else begin
-      ready_q <= !words_next[7] & !rows_next[TAG_W] & !statuses_next[STATUS_W];
+      ready_q <= accept ? room_accept : room_idle;
     end
   end
 
-  // decision within nine cycles of a row head
+  // decision within nine cycles of a row head at the port, which is eight
+  // cycles after the head word leaves the input register
   // a reset inside the window discards the row, so the check is skipped then
-  logic                       head_accept;
   logic [ROW_QUEUE_DEPTH-1:0] head_hit;
   logic [ROW_QUEUE_DEPTH-1:0] decide_hit;
 
-  assign head_accept = accept_data & (frame_count == 5'd3);
-
   for (genvar i = 0; i < ROW_QUEUE_DEPTH; i++) begin : g_latency
-    assign head_hit[i] = head_accept & (accept_tag == TAG_W'(i));
+    assign head_hit[i] = head_load & (in_tag == TAG_W'(i));
     assign decide_hit[i] = decide_valid & (decide_tag == TAG_W'(i));
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      !($past(head_hit[i], 9) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
-        && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8))
+      !($past(head_hit[i], 8) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+        && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7))
       || decide_hit[i] || $past(decide_hit[i], 1) || $past(decide_hit[i], 2) || $past(decide_hit[i], 3)
       || $past(decide_hit[i], 4) || $past(decide_hit[i], 5) || $past(decide_hit[i], 6)
-      || $past(decide_hit[i], 7) || $past(decide_hit[i], 8));
+      || $past(decide_hit[i], 7));
   end
 
   // the shared terms take each lane's row head before the next one arrives

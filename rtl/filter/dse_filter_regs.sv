@@ -94,28 +94,41 @@ module dse_filter_regs
   assign table_bits = table_q;
 
   // read data
+  // index-addressed selects keep reg_addr a few mux levels from reg_rdata
+  logic [31:0] term_words [64];
+  logic [31:0] table_words [64];
   logic [31:0] read_value;
-  logic [10:0] read_cfg;
-  logic [63:0] read_const;
+
+  for (genvar n = 0; n < 16; n++) begin : g_term_word
+    if (n < NUM_TERMS) begin : g_used
+      assign term_words[4*n] = 32'(term_cfg[n]);
+      assign term_words[4*n+1] = term_const[n][31:0];
+      assign term_words[4*n+2] = term_const[n][63:32];
+    end
+    else begin : g_unused
+      assign term_words[4*n] = '0;
+      assign term_words[4*n+1] = '0;
+      assign term_words[4*n+2] = '0;
+    end
+    assign term_words[4*n+3] = '0;
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : g_table_word
+    if (i < TABLE_WORDS) begin : g_used
+      assign table_words[i] = table_q[i];
+    end
+    else begin : g_unused
+      assign table_words[i] = '0;
+    end
+  end
 
   always_comb begin
     read_value = '0;
-    for (int n = 0; n < NUM_TERMS; n++) begin
-      if (term_space && term_index == 4'(n)) begin
-        read_cfg = term_cfg[n];
-        read_const = term_const[n];
-        case (term_field)
-          2'd0: read_value = 32'(read_cfg);
-          2'd1: read_value = read_const[31:0];
-          2'd2: read_value = read_const[63:32];
-          default: read_value = '0;
-        endcase
-      end
+    if (term_space) begin
+      read_value = term_words[{term_index, term_field}];
     end
-    for (int i = 0; i < TABLE_WORDS; i++) begin
-      if (table_space && table_index == 6'(i)) begin
-        read_value = table_q[i];
-      end
+    else if (table_space) begin
+      read_value = table_words[table_index];
     end
   end
 
@@ -148,18 +161,26 @@ module dse_filter_regs
     assign term_droppable[k] = !(|(table_bits & key_false));
   end
 
-  always_comb begin
-    key_cfg = '0;
-    key_value = '0;
-    key_empty = 1'b0;
-    for (int k = 0; k < NUM_TERMS; k++) begin
-      if (cfg_key_sel == 4'(k)) begin
-        key_cfg = term_cfg[k];
-        key_value = term_const[k];
-        key_empty = term_droppable[k];
-      end
+  logic [10:0] key_cfgs [16];
+  logic [63:0] key_values [16];
+  logic        key_empties [16];
+
+  for (genvar k = 0; k < 16; k++) begin : g_key
+    if (k < NUM_TERMS) begin : g_used
+      assign key_cfgs[k] = term_cfg[k];
+      assign key_values[k] = term_const[k];
+      assign key_empties[k] = term_droppable[k];
+    end
+    else begin : g_unused
+      assign key_cfgs[k] = '0;
+      assign key_values[k] = '0;
+      assign key_empties[k] = 1'b0;
     end
   end
+
+  assign key_cfg = key_cfgs[cfg_key_sel];
+  assign key_value = key_values[cfg_key_sel];
+  assign key_empty = key_empties[cfg_key_sel];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
