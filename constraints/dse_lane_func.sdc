@@ -2,11 +2,9 @@
 create_clock -name clk -period 943 [get_ports clk]
 
 # test
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  # sign-off holds scan_en low in the functional mode, while the flow leaves it
-  # free so that the shift paths between scan flops get hold repair
-  set_case_analysis 0 [get_ports scan_en]
-}
+# scan_en is held low in the functional mode, where the scan inputs and the
+# clock gates' test enables carry no path. Shift paths are timed in the shift mode.
+set_case_analysis 0 [get_ports scan_en]
 
 source constraints/dse_lane.sdc
 

@@ -9,12 +9,12 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/dse_top.sdc
 
-# scan chains, 0 to 39 on clk and 40 on ctrl_clk
-set_input_delay {*}$core -max 3500 [get_ports {scan_in[39:0]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[39:0]}]
-set_output_delay {*}$core -max 3500 [get_ports {scan_out[39:0]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[39:0]}]
-set_input_delay {*}$control -max 3500 [get_ports {scan_in[40]}]
-set_input_delay {*}$control -min 0 [get_ports {scan_in[40]}]
-set_output_delay {*}$control -max 3500 [get_ports {scan_out[40]}]
-set_output_delay {*}$control -min 0 [get_ports {scan_out[40]}]
+# scan chains, 0 to 61 on clk and 62 on ctrl_clk
+set_input_delay {*}$core -max 3500 [get_ports {scan_in[61:0]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[61:0]}]
+set_output_delay {*}$core -max 3500 [get_ports {scan_out[61:0]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[61:0]}]
+set_input_delay {*}$control -max 3500 [get_ports {scan_in[62]}]
+set_input_delay {*}$control -min 0 [get_ports {scan_in[62]}]
+set_output_delay {*}$control -max 3500 [get_ports {scan_out[62]}]
+set_output_delay {*}$control -min 0 [get_ports {scan_out[62]}]

@@ -1,15 +1,15 @@
 package dse_pkg;
 
   // sizing
-  localparam int NUM_TERMS = 8;
+  localparam int NUM_TERMS = 6;
   localparam int TABLE_ENTRIES = 1 << NUM_TERMS;
   localparam int TABLE_WORDS = TABLE_ENTRIES / 32;
   localparam int NUM_LANES = 4;
 
   // scan chains per level, clk and ctrl_clk kept apart
-  localparam int LANE_CHAINS = 8;
-  localparam int FILTER_CHAINS = 4;
-  localparam int TOP_CHAINS = 4;
+  localparam int LANE_CHAINS = 12;
+  localparam int FILTER_CHAINS = 6;
+  localparam int TOP_CHAINS = 8;
   localparam int CTRL_CHAINS = 1;
   localparam int SCAN_CHAINS = NUM_LANES * LANE_CHAINS + FILTER_CHAINS + TOP_CHAINS + CTRL_CHAINS;
 

@@ -1,0 +1,151 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+LEVELS := dse_lane dse_filter dse_top
+PARTITIONS := dse_lane dse_filter
+STAGES := synth scan floorplan macros pins pdn global place abstract ir image check
+
+RTL_ROOT ?= rtl
+SDC_DIR ?= constraints
+CHECKS_FATAL ?= 1
+export RTL_ROOT SDC_DIR CHECKS_FATAL
+
+ifndef LEVEL
+
+.PHONY: all ci clean $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
+
+all: $(addsuffix -image,$(LEVELS)) $(addsuffix -ir,$(PARTITIONS))
+
+$(LEVELS): %: %-place
+
+$(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))):
+	$(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
+
+ci:
+	scripts/ci
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS))
+
+else
+
+include flow/platform.mk
+include flow/$(LEVEL).mk
+
+export DESIGN := $(LEVEL)
+export OUT := build/$(LEVEL)
+export FLOW_DIR := flow
+export SDC_FILE := $(SDC_DIR)/$(LEVEL)_func.sdc
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+SYNTH_SETTINGS := RTL_FILES BLACKBOX_MODULES CLOCK_PERIOD_PS SYNTH_LIBS SYNTH_SEQ_LIB BLACKBOX_LIBS DONT_USE_CELLS
+OPEN_INPUTS := flow/setup.tcl $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS)
+OPEN_SETTINGS := TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS DONT_USE_CELLS THREADS
+FLOORPLAN_SETTINGS := FLOORPLAN_MODE CORE_UTILIZATION CORE_HEIGHT CORE_MARGIN STRIP_HEIGHT PARTITION_CHANNEL
+MACRO_SETTINGS := MACRO_ARRANGEMENT MACRO_HALO MACRO_PIN_CHANNEL MACRO_PAIR_GAP MACRO_EAST_SPACE MACRO_BAND_GAP TAP_DISTANCE TAP_CELL
+PIN_SETTINGS := PIN_ARRANGEMENT PIN_LAYER_HOR PIN_LAYER_VER PIN_EDGE_SPACE PIN_ORDER_FILE
+PLACE_SETTINGS := PLACE_DENSITY PLACE_MAX_UTILIZATION SCAN_GROUPS SCAN_MAX_LENGTH SCAN_INVERTER SDC_FILE \
+  SETUP_UNCERTAINTY_PS HOLD_UNCERTAINTY_PS
+
+# a stage reruns when the content of its inputs or the value of its settings changes
+stamp = @scripts/stamp $(OUT)/stamps/$(1) $(2) -- $(foreach name,$(3),"$(name)=$($(name))")
+
+# a stage runs with its log and its time
+run = mkdir -p $(OUT)/logs $(OUT)/reports; start=$$(date +%s); \
+  $(1) 2>&1 | tee $(OUT)/logs/$(2).log; \
+  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(OUT)/logs/times.txt
+
+.PHONY: FORCE $(STAGES)
+FORCE:
+
+synth: $(OUT)/1_synth.v
+scan: $(OUT)/2_scan.odb
+floorplan: $(OUT)/3_floorplan.odb
+macros: $(OUT)/4_macros.odb
+pins: $(OUT)/5_pins.odb
+pdn: $(OUT)/6_pdn.odb
+global: $(OUT)/7_global.odb
+place: $(OUT)/8_place.odb
+ir: $(OUT)/reports/ir.txt
+image: build/$(LEVEL)_place.png
+check:
+	CHECK_DB=$${CHECK_DB:-$(OUT)/8_place.odb} $(OPENROAD) scripts/check_floorplan
+
+$(OUT)/stamps/synth: FORCE
+	$(call stamp,synth,flow/synth.tcl $(RTL_FILES) $(BLACKBOX_FILES_dse_lane) $(BLACKBOX_FILES_dse_filter),$(SYNTH_SETTINGS))
+$(OUT)/1_synth.v: $(OUT)/stamps/synth
+	$(call run,RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl,synth)
+	grep -A3 "cells$$" $(OUT)/reports/synth_stat.txt | head -1
+
+$(OUT)/stamps/scan: FORCE $(OUT)/1_synth.v
+	$(call stamp,scan,flow/scan.tcl $(OPEN_INPUTS) $(OUT)/1_synth.v,$(OPEN_SETTINGS))
+$(OUT)/2_scan.odb: $(OUT)/stamps/scan
+	$(call run,$(OPENROAD) flow/scan.tcl,scan)
+
+$(OUT)/stamps/floorplan: FORCE $(OUT)/2_scan.odb
+	$(call stamp,floorplan,flow/floorplan.tcl $(OPEN_INPUTS) $(OUT)/2_scan.odb $(BLOCK_LEFS),$(OPEN_SETTINGS) $(FLOORPLAN_SETTINGS))
+$(OUT)/3_floorplan.odb: $(OUT)/stamps/floorplan
+	$(call run,$(OPENROAD) flow/floorplan.tcl,floorplan)
+
+$(OUT)/stamps/macros: FORCE $(OUT)/3_floorplan.odb
+	$(call stamp,macros,flow/macros.tcl $(OPEN_INPUTS) $(OUT)/3_floorplan.odb,$(OPEN_SETTINGS) $(MACRO_SETTINGS))
+$(OUT)/4_macros.odb: $(OUT)/stamps/macros
+	$(call run,$(OPENROAD) flow/macros.tcl,macros)
+
+$(OUT)/stamps/pins: FORCE $(OUT)/4_macros.odb
+	$(call stamp,pins,flow/pins.tcl $(OPEN_INPUTS) $(OUT)/4_macros.odb $(PIN_ORDER_FILE),$(OPEN_SETTINGS) $(PIN_SETTINGS))
+$(OUT)/5_pins.odb: $(OUT)/stamps/pins
+	$(call run,$(OPENROAD) flow/pins.tcl,pins)
+
+$(OUT)/stamps/pdn: FORCE $(OUT)/5_pins.odb
+	$(call stamp,pdn,flow/pdn.tcl $(OPEN_INPUTS) $(OUT)/5_pins.odb,$(OPEN_SETTINGS) PDN_ARRANGEMENT MACRO_HALO)
+$(OUT)/6_pdn.odb: $(OUT)/stamps/pdn
+	$(call run,$(OPENROAD) flow/pdn.tcl,pdn)
+
+$(OUT)/stamps/global: FORCE $(OUT)/6_pdn.odb
+	$(call stamp,global,flow/global.tcl flow/stitch.tcl $(OPEN_INPUTS) $(OUT)/6_pdn.odb $(SDC_FILE),$(OPEN_SETTINGS) $(PLACE_SETTINGS))
+$(OUT)/7_global.odb: $(OUT)/stamps/global
+	$(call run,$(OPENROAD) flow/global.tcl,global)
+
+$(OUT)/stamps/place: FORCE $(OUT)/7_global.odb
+	$(call stamp,place,flow/place.tcl $(OPEN_INPUTS) $(OUT)/7_global.odb $(SDC_FILE),$(OPEN_SETTINGS) $(PLACE_SETTINGS))
+$(OUT)/8_place.odb: $(OUT)/stamps/place
+	$(call run,$(OPENROAD) flow/place.tcl,place)
+
+# partition views for the top, one corner a session
+abstract: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_slow.lib $(OUT)/$(LEVEL)_typical.lib $(OUT)/$(LEVEL)_fast.lib
+$(OUT)/stamps/abstract: FORCE $(OUT)/8_place.odb
+	$(call stamp,abstract,flow/abstract.tcl $(OPEN_INPUTS) $(OUT)/8_place.odb $(SDC_FILE),$(OPEN_SETTINGS) FAST_LIBS TYPICAL_LIBS)
+$(OUT)/$(LEVEL).lef: $(OUT)/stamps/abstract
+	$(call run,VIEW=lef $(OPENROAD) flow/abstract.tcl,abstract_lef)
+$(OUT)/$(LEVEL)_slow.lib: $(OUT)/stamps/abstract
+	$(call run,VIEW=slow $(OPENROAD) flow/abstract.tcl,abstract_slow)
+$(OUT)/$(LEVEL)_typical.lib: $(OUT)/stamps/abstract
+	$(call run,VIEW=typical $(OPENROAD) flow/abstract.tcl,abstract_typical)
+$(OUT)/$(LEVEL)_fast.lib: $(OUT)/stamps/abstract
+	$(call run,VIEW=fast $(OPENROAD) flow/abstract.tcl,abstract_fast)
+
+$(OUT)/stamps/ir: FORCE $(OUT)/8_place.odb
+	$(call stamp,ir,flow/ir.tcl $(OPEN_INPUTS) $(OUT)/8_place.odb $(SDC_FILE),$(OPEN_SETTINGS) TYPICAL_LIBS IR_MACRO_MW IR_SUPPLY_V IR_LIMIT_PCT IR_INPUT_ACTIVITY)
+$(OUT)/reports/ir.txt: $(OUT)/stamps/ir
+	$(call run,$(OPENROAD) flow/ir.tcl,ir)
+
+$(OUT)/stamps/image: FORCE $(OUT)/8_place.odb
+	$(call stamp,image,flow/image.tcl $(OUT)/8_place.odb,TECH_LEF)
+# the viewer draws without a display
+build/$(LEVEL)_place.png: $(OUT)/stamps/image
+	$(call run,PICTURE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) $(OPENROAD) flow/image.tcl,image)
+
+# the top places the partitions from their views
+# (PARTITION_VIEWS=keep takes the views as they stand, while a partition is being rebuilt)
+PARTITION_VIEWS ?= rebuild
+ifeq ($(LEVEL),dse_top)
+$(addprefix $(OUT)/stamps/,scan floorplan macros pins pdn global place abstract ir): $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS)
+ifeq ($(PARTITION_VIEWS),rebuild)
+$(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS): FORCE
+	$(MAKE) LEVEL=$(notdir $(@D)) abstract
+endif
+endif
+
+endif

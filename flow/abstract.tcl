@@ -1,0 +1,25 @@
+# one view a session: several corners loaded give every view the slow clock-to-output
+switch $::env(VIEW) {
+  fast {
+    set corner_libs $::env(FAST_LIBS)
+  }
+  typical {
+    set corner_libs $::env(TYPICAL_LIBS)
+  }
+}
+source $::env(FLOW_DIR)/setup.tcl
+
+load_stage 8_place.odb
+estimate_parasitics -placement
+
+switch $::env(VIEW) {
+  lef {
+    write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN).lef
+  }
+  slow -
+  typical -
+  fast {
+    write_timing_model -library_name $::env(DESIGN)_$::env(VIEW) -cell_name $::env(DESIGN) \
+      $out/$::env(DESIGN)_$::env(VIEW).lib
+  }
+}

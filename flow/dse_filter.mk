@@ -1,0 +1,35 @@
+# synthesis
+RTL_FILES := $(COMMON_RTL) $(sort $(wildcard $(RTL_ROOT)/filter/*.sv))
+export BLACKBOX_MODULES :=
+export CLOCK_PERIOD_PS := 943
+
+# floorplan: as tall as two lanes and the channel between them
+export FLOORPLAN_MODE := utilization
+export CORE_UTILIZATION := 54
+export CORE_HEIGHT := 203.04
+export CORE_MARGIN := 1.08
+
+# macros: a row buffer beside each lane, the two of a side apart by MACRO_BAND_GAP
+export MACRO_ARRANGEMENT := filter
+export MACRO_HALO := 1.08 1.08
+export MACRO_BAND_GAP := 12.96
+export TAP_DISTANCE := 25
+
+# pins
+export PIN_ARRANGEMENT := filter
+export PIN_LAYER_HOR := M4
+# the south edge carries the slots and the register bus on two layers
+export PIN_LAYER_VER := M3 M5
+export NUM_LANES := 4
+
+# power grid
+export PDN_ARRANGEMENT := partition
+
+# scan: six clk chains on scan_in/scan_out[5:0]
+export SCAN_GROUPS := clk 0 5
+
+# placement
+export PLACE_DENSITY := 0.64
+export PLACE_MAX_UTILIZATION := 75
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M6

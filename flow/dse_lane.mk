@@ -1,0 +1,36 @@
+# synthesis
+RTL_FILES := $(COMMON_RTL) $(sort $(wildcard $(RTL_ROOT)/lane/*.sv))
+export BLACKBOX_MODULES :=
+export CLOCK_PERIOD_PS := 943
+
+# floorplan: the height leaves the engine about twice as wide as tall with the lane's
+# synthesized area; the two window rows (67.2 um) stand at its south and north edges
+export FLOORPLAN_MODE := utilization
+export CORE_UTILIZATION := 52
+export CORE_HEIGHT := 95.04
+export CORE_MARGIN := 1.08
+
+# macros: window array at the east, output stage between it and the dec_ edge
+export MACRO_ARRANGEMENT := lane
+export MACRO_HALO := 1.08 1.08
+export MACRO_PIN_CHANNEL := 10.8
+export MACRO_PAIR_GAP := 4.32
+export MACRO_EAST_SPACE := 12.96
+export TAP_DISTANCE := 25
+
+# pins
+export PIN_ARRANGEMENT := lane
+export PIN_LAYER_HOR := M4
+export PIN_LAYER_VER := M5
+
+# power grid
+export PDN_ARRANGEMENT := partition
+
+# scan: twelve clk chains on scan_in/scan_out[11:0]
+export SCAN_GROUPS := clk 0 11
+
+# placement
+export PLACE_DENSITY := 0.62
+export PLACE_MAX_UTILIZATION := 75
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M6

@@ -1,0 +1,98 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $out/6_pdn.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set failures {}
+
+# constraints must match the netlist
+tee -variable sdc_log [list read_sdc $::env(SDC_FILE)]
+set unmatched [regexp -all -line {(not found|matched no|no objects? matched)} $sdc_log]
+if {$unmatched > 0} {
+  lappend failures "$unmatched constraints match nothing"
+}
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# legal macros: placed, inside the core, on the grid, apart
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {![$inst isPlaced]} {
+    lappend failures "macro $name is not placed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend failures "macro $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend failures "macros $name and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+
+# every supply pin on its net, and both nets joined to the grid
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  lappend failures "$floating supply pins are unconnected"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failures "supply $net: $message"
+  }
+}
+
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -timing_driven
+
+source $::env(FLOW_DIR)/stitch.tcl
+
+# legal from here on, halos and the scan inverters included
+detailed_placement
+
+# every endpoint constrained once the chains are in
+tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock}
+if {[regexp {([0-9]+) unconstrained endpoints} $setup_log -> count] && $count > 0} {
+  lappend failures "$count unconstrained endpoints"
+}
+if {[regexp {([0-9]+) unclocked register} $setup_log -> count] && $count > 0} {
+  lappend failures "$count unclocked registers"
+}
+
+set report [open $out/reports/global_checks.txt w]
+foreach failure $failures {
+  puts $report $failure
+}
+close $report
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+# a failing database is kept apart for study; CHECKS_FATAL=0 lets the flow go on with it
+if {[llength $failures] && $::env(CHECKS_FATAL)} {
+  write_db $out/7_global.failed.odb
+  exit 1
+}
+if {[llength $failures] == 0} {
+  puts "global placement checks passed"
+}
+
+save_stage 7_global.odb

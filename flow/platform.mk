@@ -1,0 +1,60 @@
+# installed kit, unless the environment names another
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# RTL shared by every level
+export COMMON_RTL := rtl/dse_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+
+# kit views, read in place
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+
+# liberty by corner and threshold voltage
+corner_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(2)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(2)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(2)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(2)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(2)_$(1)_nldm_220123.lib
+
+export MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
+export SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(call corner_libs,SS,$(vt))) $(MACRO_LIBS)
+export FAST_LIBS := $(foreach vt,LVT RVT SLVT,$(call corner_libs,FF,$(vt))) $(MACRO_LIBS)
+export TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(call corner_libs,TT,$(vt))) $(MACRO_LIBS)
+
+# synthesis maps to LVT at the slow corner; repair may pick other flavours
+export SYNTH_LIBS := $(call corner_libs,SS,LVT)
+export SYNTH_SEQ_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export BLACKBOX_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS)
+
+# DFFHQx4 has no scan twin; scan and clock gate cells come only from the scan stage and the RTL
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export SITE := asap7sc7p5t
+export TAP_CELL := TAPCELL_ASAP7_75t_L
+export SCAN_CELL_VT := L
+export THREADS := 8
+
+# partitions have no views of their own below them
+export BLOCK_LEFS :=
+export BLOCK_SLOW_LIBS :=
+export BLOCK_FAST_LIBS :=
+
+# scan
+export SCAN_MAX_LENGTH := 1000
+export SCAN_INVERTER := INVx1_ASAP7_75t_L
+
+# the specification's clock uncertainty
+export SETUP_UNCERTAINTY_PS := 28
+export HOLD_UNCERTAINTY_PS := 8
+
+# static drop: each macro at 2.5 mW, typical supply, 1% a partition
+export IR_MACRO_MW := 2.5
+export IR_SUPPLY_V := 0.7
+export IR_LIMIT_PCT := 1.0
+export IR_INPUT_ACTIVITY := 0.2

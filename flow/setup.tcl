@@ -1,0 +1,28 @@
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+  read_lef $lef
+}
+
+# one corner a session; the slow one unless a stage asks otherwise
+if {![info exists corner_libs]} {
+  set corner_libs [concat $::env(SLOW_LIBS) $::env(BLOCK_SLOW_LIBS)]
+}
+foreach lib $corner_libs {
+  read_liberty $lib
+}
+
+set out $::env(OUT)
+
+proc load_stage {checkpoint} {
+  read_db $::env(OUT)/$checkpoint
+  read_sdc $::env(SDC_FILE)
+  source $::env(SET_RC_TCL)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc save_stage {checkpoint} {
+  write_db $::env(OUT)/$checkpoint
+}
