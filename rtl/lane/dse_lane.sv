@@ -27,24 +27,64 @@ module dse_lane
   output logic [DESC_W-1:0]      dec_desc
 );
 
-  localparam int LINK_W = 149;
+  localparam int LINK_W = 150;
   localparam int CMD_W = 128 + 5 + 1 + 16 + 14 + 1 + 14 + 1 + 1 + DESC_W + 1;
   localparam int OUT_DEPTH = 12;
 
   // chains are stitched by the flow
   assign scan_out = '0;
 
+  // row length, registered at the port
+  logic [5:0] row_len;
+
+  always_ff @(posedge clk) begin
+    row_len <= cfg_row_len;
+  end
+
   // link buffer, with the descriptor of an end word in its data field
   logic              link_full;
+  logic              link_almost_full;
+  logic              link_accept;
   logic              link_push;
   logic [LINK_W-1:0] link_in;
   logic              link_valid;
   logic [LINK_W-1:0] link_word;
   logic              link_pop;
 
-  assign link_push = lnk_valid && lnk_ready;
-  assign link_in = {lnk_end, lnk_last, lnk_bytes, lnk_dec_len, lnk_end ? 128'(lnk_desc) : lnk_data};
-  assign lnk_ready = rst_n && !link_full;
+  // block framing at the input: a first or end word while a block is open cuts that block, and a
+  // word outside a block that is not a first word is dropped; both mark the page through the bad
+  // bit of its end word
+  logic              block_open;
+  logic              link_bad;
+  logic              link_cut;
+  logic              link_stray;
+  logic [DESC_W-1:0] end_desc;
+
+  assign link_accept = lnk_valid && lnk_ready;
+  assign link_cut = block_open && (lnk_first || lnk_end);
+  assign link_stray = !block_open && !lnk_first && !lnk_end;
+  assign link_push = link_accept && !link_stray;
+  assign end_desc = lnk_desc | (DESC_W'(link_bad || link_cut) << DESC_BAD_BIT);
+  assign link_in = {link_cut, lnk_end, lnk_last, lnk_bytes, lnk_dec_len, lnk_end ? 128'(end_desc) : lnk_data};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_open <= 1'b0;
+      link_bad <= 1'b0;
+    end else if (link_accept) begin
+      block_open <= (lnk_first || block_open) && !lnk_last && !lnk_end;
+      link_bad <= !lnk_end && (link_bad || link_cut || link_stray);
+    end
+  end
+
+  // ready leaves a register, and ignores the pop of the same cycle to keep the parser off the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lnk_ready <= 1'b0;
+    end else begin
+      lnk_ready <= !link_full && !(link_push && link_almost_full);
+    end
+  end
 
   dse_lane_fifo #(
     .WIDTH(LINK_W),
@@ -56,6 +96,7 @@ module dse_lane
     .push(link_push),
     .push_data(link_in),
     .full(link_full),
+    .almost_full(link_almost_full),
     .pop(link_pop),
     .head_valid(link_valid),
     .head_data(link_word)
@@ -132,6 +173,7 @@ module dse_lane
     .push(parse_valid && !parse_full),
     .push_data(cmd_in),
     .full(parse_full),
+    .almost_full(),
     .pop(cmd_pop),
     .head_valid(cmd_valid),
     .head_data(cmd_word)
@@ -334,7 +376,7 @@ module dse_lane
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .cfg_row_len(cfg_row_len),
+    .cfg_row_len(row_len),
     .done_word(done_word),
     .done_valid(done_valid),
     .done_count(done_count),

@@ -304,12 +304,21 @@ module dse_lane_copy_address
     end
   end
 
+  // assertions hold only once a reset has been seen, since gate-level runs start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(step_valid) || (step_count <= 5'd16 && step_decoded <= step_count))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(step_valid) || (step_count <= 5'd16 && step_decoded <= step_count))
     else $error("step larger than a slice");
-  assert property (@(posedge clk) disable iff (!rst_n) !(step_valid && step_far) || (step_offset >= 16'd16))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(step_valid && step_far) || (step_offset >= 16'd16))
     else $error("far copy with a near offset");
-  assert property (@(posedge clk) disable iff (!rst_n) !(half_valid && far_any) || (half_low_index <= half_high_index))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(half_valid && far_any) || (half_low_index <= half_high_index))
     else $error("far word range reversed");
 
 endmodule

@@ -237,10 +237,19 @@ module dse_lane_copy_select
     done_bad <= sel_bad;
   end
 
+  // assertions hold only once a reset has been seen, since gate-level runs start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(addr_valid) || (addr_base >= 6'd16 && addr_base <= 6'd39))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(addr_valid) || (addr_base >= 6'd16 && addr_base <= 6'd39))
     else $error("placement out of range");
-  assert property (@(posedge clk) disable iff (!rst_n) !(sel_valid) || ($onehot(shift_sel)))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(sel_valid) || ($onehot(shift_sel)))
     else $error("shift select not one-hot");
 
 endmodule

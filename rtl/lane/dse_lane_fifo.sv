@@ -9,14 +9,20 @@ module dse_lane_fifo #(
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             full,
+  output logic             almost_full,
 
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data
 );
 
+  localparam int PTR_W = $clog2(DEPTH);
+
   logic [DEPTH-1:0]   write_hot;
   logic [DEPTH-1:0]   read_hot;
+  logic [PTR_W-1:0]   read_index;
+  logic [PTR_W-1:0]   read_step;
+  logic               read_wrap;
   logic [WIDTH-1:0]   entry_masked [DEPTH];
 
   // each entry clocks only when written, which saves a hold mux per bit
@@ -39,16 +45,28 @@ module dse_lane_fifo #(
     assign entry_masked[i] = {WIDTH{read_hot[i]}} & entry;
   end
 
-  // one-hot pointers with a lap bit each, so that a late pop only turns the read pointer
+  // one-hot write pointer for the entry clock gates, and a binary read pointer, so that a late pop
+  // only loads a few flops
   logic write_lap;
   logic read_lap;
   logic same_slot;
+  logic next_slot;
+  logic next_lap;
+
+  assign read_wrap = (read_index == PTR_W'(DEPTH - 1));
+  assign read_step = read_wrap ? '0 : read_index + 1'b1;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      read_hot[i] = (read_index == PTR_W'(i));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_hot <= DEPTH'(1);
-      read_hot <= DEPTH'(1);
       write_lap <= 1'b0;
+      read_index <= '0;
       read_lap <= 1'b0;
     end else begin
       if (push) begin
@@ -56,14 +74,18 @@ module dse_lane_fifo #(
         write_lap <= write_lap ^ write_hot[DEPTH-1];
       end
       if (pop) begin
-        read_hot <= {read_hot[DEPTH-2:0], read_hot[DEPTH-1]};
-        read_lap <= read_lap ^ read_hot[DEPTH-1];
+        read_index <= read_step;
+        read_lap <= read_lap ^ read_wrap;
       end
     end
   end
 
-  assign same_slot = (write_hot == read_hot);
+  // a slot match is an and-or of the one-hot pointers
+  assign same_slot = |(write_hot & read_hot);
+  assign next_slot = |({write_hot[DEPTH-2:0], write_hot[DEPTH-1]} & read_hot);
+  assign next_lap = write_lap ^ write_hot[DEPTH-1];
   assign full = same_slot && (write_lap != read_lap);
+  assign almost_full = next_slot && (next_lap != read_lap);
   assign head_valid = !(same_slot && (write_lap == read_lap));
 
   always_comb begin
@@ -73,12 +95,21 @@ module dse_lane_fifo #(
     end
   end
 
+  // assertions hold only once a reset has been seen, since gate-level runs start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(push) || (!full))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push) || (!full))
     else $error("fifo overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop) || (head_valid))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop) || (head_valid))
     else $error("fifo underflow");
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot(write_hot) && $onehot(read_hot))
-    else $error("fifo pointer not one-hot");
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot(write_hot))
+    else $error("fifo write pointer not one-hot");
 
 endmodule

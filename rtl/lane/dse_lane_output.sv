@@ -105,6 +105,9 @@ module dse_lane_output
   logic [PTR_W-1:0]  second_ptr;
   logic              pop;
   logic              head_free;
+  logic              head_ready;
+  logic [PTR_W:0]    count_pushed;
+  logic [PTR_W-1:0]  read_ptr_step;
   logic [PTR_W:0]    write_sum;
   logic [PTR_W-1:0]  write_ptr_next;
 
@@ -116,7 +119,10 @@ module dse_lane_output
   assign tail_ptr = (write_ptr == '0) ? PTR_W'(DEPTH - 1) : write_ptr - 1'b1;
   assign second_ptr = (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
   assign head_free = (queue_count > (PTR_W+1)'(1)) || !queue_hold[read_ptr];
-  assign pop = (queue_count != '0) && head_free && (!out_valid_q || out_ready);
+  assign head_ready = (queue_count != '0) && head_free;
+  assign pop = head_ready && (!out_valid_q || out_ready);
+  assign count_pushed = queue_count + (PTR_W+1)'(push_count);
+  assign read_ptr_step = (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
   assign write_sum = (PTR_W+1)'(write_ptr) + (PTR_W+1)'(push_count);
   assign write_ptr_next = (write_sum >= (PTR_W+1)'(DEPTH)) ? PTR_W'(write_sum - (PTR_W+1)'(DEPTH)) : PTR_W'(write_sum);
 
@@ -179,10 +185,13 @@ module dse_lane_output
       page_has_words <= 1'b0;
     end else begin
       write_ptr <= write_ptr_next;
+      // out_ready is late, so it only picks between sums worked out before it
       if (pop) begin
-        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+        read_ptr <= read_ptr_step;
+        queue_count <= count_pushed - 1'b1;
+      end else begin
+        queue_count <= count_pushed;
       end
-      queue_count <= queue_count + (PTR_W+1)'(push_count) - (PTR_W+1)'(pop);
       if (page_end) begin
         page_has_words <= 1'b0;
       end else if (word_count != 2'd0) begin
@@ -192,7 +201,6 @@ module dse_lane_output
   end
 
   // output register, held until taken
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
@@ -212,15 +220,24 @@ module dse_lane_output
     end
   end
 
-  assign out_valid = out_valid_q && rst_n;
+  assign out_valid = out_valid_q;
   assign word_taken = pop;
 
+  // assertions hold only once a reset has been seen, since gate-level runs start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) queue_count + (PTR_W+1)'(push_count) <= (PTR_W+1)'(DEPTH))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) queue_count + (PTR_W+1)'(push_count) <= (PTR_W+1)'(DEPTH))
     else $error("output queue overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) !(mark_tail) || (queue_count != '0 && queue_hold[tail_ptr]))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(mark_tail) || (queue_count != '0 && queue_hold[tail_ptr]))
     else $error("page end lost its last word");
-  assert property (@(posedge clk) disable iff (!rst_n) !$past(out_valid && !out_ready) || (out_valid && $stable(out_data) && $stable(out_end) && $stable(out_nodata) && $stable(out_desc)))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !$past(out_valid && !out_ready) || (out_valid && $stable(out_data) && $stable(out_end) && $stable(out_nodata) && $stable(out_desc)))
     else $error("output changed before it was taken");
 
 endmodule

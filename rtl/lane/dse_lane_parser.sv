@@ -6,7 +6,7 @@ module dse_lane_parser
   input  logic              scan_en,
 
   input  logic              link_valid,
-  input  logic [148:0]      link_word,
+  input  logic [149:0]      link_word,
   output logic              link_pop,
 
   output logic              cmd_valid,
@@ -25,6 +25,7 @@ module dse_lane_parser
 );
 
   // link word fields
+  localparam int CUT_BIT = 149;
   localparam int END_BIT = 148;
   localparam int LAST_BIT = 147;
   localparam int BYTES_LSB = 142;
@@ -40,12 +41,15 @@ module dse_lane_parser
   } parse_state_t;
 
   // window of two link words
-  logic [148:0] slot_word [2];
+  logic [149:0] slot_word [2];
   logic         head_slot;
+  logic [1:0]   slot_valid;
+  logic [1:0]   slot_cut;
+  logic [1:0]   slot_more;
   logic         head_valid;
-  logic [148:0] head_word;
+  logic [149:0] head_word;
   logic         next_valid;
-  logic [148:0] next_word;
+  logic [149:0] next_word;
   logic [4:0]   pointer;
 
   parse_state_t state;
@@ -57,17 +61,10 @@ module dse_lane_parser
 
   logic         head_end;
   logic         head_last;
-  logic [4:0]   head_bytes;
   logic         next_end;
-  logic         next_last;
-  logic [4:0]   next_bytes;
 
   assign head_end = head_word[END_BIT];
-  assign head_last = head_word[LAST_BIT];
-  assign head_bytes = head_word[BYTES_LSB +: 5];
   assign next_end = next_word[END_BIT];
-  assign next_last = next_word[LAST_BIT];
-  assign next_bytes = next_word[BYTES_LSB +: 5];
 
   logic [7:0] window [32];
 
@@ -78,29 +75,50 @@ module dse_lane_parser
     end
   end
 
-  // end of the block bytes held in the window, kept in a register for the next cycle
-  function automatic logic [6:0] window_limit(input logic first_last, input logic [4:0] first_bytes,
-                                               input logic second_valid, input logic second_last,
-                                               input logic [4:0] second_bytes);
-    if (first_last) begin
-      window_limit = {1'b1, 1'b0, first_bytes};
-    end else if (second_valid) begin
-      window_limit = second_last ? {1'b1, 6'd16 + {1'b0, second_bytes}} : {1'b0, 6'd32};
-    end else begin
-      window_limit = {1'b0, 6'd16};
-    end
-  endfunction
-
+  // block end and byte flags of the window for both slot orders, from the flags each slot took
+  // with its word; the slot order picks the results late, because its select fans out widely
+  logic [15:0] slot_inside [2];
+  logic [15:0] slot_full [2];
+  logic        order_last [2];
+  logic        order_end_seen [2];
+  logic [5:0]  order_end [2];
+  logic [31:0] order_inside [2];
+  logic [31:0] order_full [2];
   logic [5:0]  window_end;
   logic [5:0]  avail;
   logic        end_seen;
-  logic [31:0] byte_inside;
-  logic [31:0] byte_full;
   logic [16:0] pointer_hot;
 
+  // the next slot's bytes count only when that slot holds a word of the same block; the flag is
+  // applied after the pointer select to keep the slot valid bits off the wide byte maps
+  logic        order_next_ok [2];
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      order_last[w] = slot_word[w][LAST_BIT] || slot_cut[1-w];
+      order_next_ok[w] = slot_more[1-w] && !slot_word[w][LAST_BIT];
+      order_end_seen[w] = order_last[w] || (slot_valid[1-w] && slot_word[1-w][LAST_BIT]);
+      order_inside[w] = {slot_inside[1-w], slot_inside[w]};
+      order_full[w] = {slot_full[1-w], slot_full[w]} & order_inside[w];
+      if (order_last[w]) begin
+        order_end[w] = {1'b0, slot_word[w][BYTES_LSB +: 5]};
+      end else if (slot_valid[1-w]) begin
+        order_end[w] = slot_word[1-w][LAST_BIT] ? 6'd16 + {1'b0, slot_word[1-w][BYTES_LSB +: 5]} : 6'd32;
+      end else begin
+        order_end[w] = 6'd16;
+      end
+    end
+  end
+
+  // a word that cuts the open block ends the block before it
+  assign head_last = order_last[head_slot];
+  assign window_end = order_end[head_slot];
+  assign end_seen = order_end_seen[head_slot];
   assign avail = window_end - {1'b0, pointer};
 
   // the byte maps seen from the pointer, picked with the one-hot pointer
+  logic [17:0] order_rel_inside [2];
+  logic [7:0]  order_rel_full [2];
   logic [17:0] rel_inside;
   logic [7:0]  rel_full;
   logic        have_one;
@@ -110,21 +128,40 @@ module dse_lane_parser
   logic        have_lits_offset;
   logic        past_lits;
 
+  logic [17:0] head_rel_inside [2];
+  logic [17:0] next_rel_inside [2];
+  logic [7:0]  head_rel_full [2];
+  logic [7:0]  next_rel_full [2];
+
   always_comb begin
-    rel_inside = 18'd0;
-    rel_full = 8'd0;
-    for (int i = 0; i < 17; i++) begin
-      for (int k = 0; k < 18; k++) begin
-        if (i + k < 32) begin
-          rel_inside[k] = rel_inside[k] | (pointer_hot[i] & byte_inside[i+k]);
+    for (int w = 0; w < 2; w++) begin
+      head_rel_inside[w] = 18'd0;
+      next_rel_inside[w] = 18'd0;
+      head_rel_full[w] = 8'd0;
+      next_rel_full[w] = 8'd0;
+      for (int i = 0; i < 17; i++) begin
+        for (int k = 0; k < 18; k++) begin
+          if (i + k < 16) begin
+            head_rel_inside[w][k] = head_rel_inside[w][k] | (pointer_hot[i] & order_inside[w][i+k]);
+          end else if (i + k < 32) begin
+            next_rel_inside[w][k] = next_rel_inside[w][k] | (pointer_hot[i] & order_inside[w][i+k]);
+          end
+        end
+        for (int k = 0; k < 8; k++) begin
+          if (i + k < 16) begin
+            head_rel_full[w][k] = head_rel_full[w][k] | (pointer_hot[i] & order_full[w][i+k]);
+          end else begin
+            next_rel_full[w][k] = next_rel_full[w][k] | (pointer_hot[i] & order_full[w][i+k]);
+          end
         end
       end
-      for (int k = 0; k < 8; k++) begin
-        rel_full[k] = rel_full[k] | (pointer_hot[i] & byte_full[i+k]);
-      end
+      order_rel_inside[w] = head_rel_inside[w] | ({18{order_next_ok[w]}} & next_rel_inside[w]);
+      order_rel_full[w] = head_rel_full[w] | ({8{order_next_ok[w]}} & next_rel_full[w]);
     end
   end
 
+  assign rel_inside = order_rel_inside[head_slot];
+  assign rel_full = order_rel_full[head_slot];
   assign have_one = rel_inside[0];
   assign have_two = rel_inside[1];
   assign have_slice = rel_inside[15];
@@ -133,26 +170,36 @@ module dse_lane_parser
   assign past_lits = rel_inside[lit_left[4:0]];
 
   // every position decodes its token for both slot orders, and the pointer picks one before the
-  // slot order does, because the slot order select fans out widely
+  // slot order does
   logic [7:0]  order_byte [2][18];
   logic [5:0]  token_end [2][17];
   logic [5:0]  lits_end [2][17];
   logic [4:0]  cut_count [2][17];
   logic [16:0] token_fits [2];
+  logic [16:0] order_wrap [2];
   logic [16:0] token_final [2];
-  logic [63:0] inside_wide;
+  logic [63:0] inside_wide [2];
 
-  logic [15:0] fit_span [17];
-  logic [15:0] lits_span [17];
-  logic [15:0] past_span [17];
-
-  assign inside_wide = {32'd0, byte_inside};
+  logic [15:0] fit_span [2][17];
+  logic [15:0] lits_span [2][17];
+  logic [15:0] past_span [2][17];
+  logic [15:0] fit_next_span [2][17];
+  logic [15:0] lits_next_span [2][17];
+  logic [15:0] past_next_span [2][17];
 
   always_comb begin
-    for (int i = 0; i < 17; i++) begin
-      fit_span[i] = inside_wide[i+2 +: 16];
-      lits_span[i] = inside_wide[i +: 16];
-      past_span[i] = inside_wide[i+1 +: 16];
+    for (int w = 0; w < 2; w++) begin
+      inside_wide[w] = {32'd0, order_inside[w]};
+      for (int i = 0; i < 17; i++) begin
+        for (int l = 0; l < 16; l++) begin
+          fit_span[w][i][l] = inside_wide[w][i+2+l] && (i + 2 + l < 16);
+          lits_span[w][i][l] = inside_wide[w][i+l] && (i + l < 16);
+          past_span[w][i][l] = inside_wide[w][i+1+l] && (i + 1 + l < 16);
+          fit_next_span[w][i][l] = inside_wide[w][i+2+l] && (i + 2 + l >= 16);
+          lits_next_span[w][i][l] = inside_wide[w][i+l] && (i + l >= 16);
+          past_next_span[w][i][l] = inside_wide[w][i+1+l] && (i + 1 + l >= 16);
+        end
+      end
     end
   end
 
@@ -168,11 +215,16 @@ module dse_lane_parser
     for (int w = 0; w < 2; w++) begin
       for (int i = 0; i < 17; i++) begin
         token_end[w][i] = 6'(i) + 6'd3 + 6'(order_byte[w][i][7:4]);
+        order_wrap[w][i] = (5'(order_byte[w][i][7:4]) + 5'(i) >= 5'd13);
         lits_end[w][i] = 6'(i) + 6'd1 + 6'(order_byte[w][i][7:4]);
         // the block ends at or after a byte exactly when that byte is marked inside
-        token_fits[w][i] = fit_span[i][order_byte[w][i][7:4]];
-        token_final[w][i] = lits_span[i][order_byte[w][i][7:4]] && !past_span[i][order_byte[w][i][7:4]];
-        cut_count[w][i] = (lits_end[w][i] > window_end) ? 5'(window_end - 6'(i) - 6'd1) : 5'(order_byte[w][i][7:4]);
+        token_fits[w][i] = fit_span[w][i][order_byte[w][i][7:4]]
+                         || (order_next_ok[w] && fit_next_span[w][i][order_byte[w][i][7:4]]);
+        token_final[w][i] = (lits_span[w][i][order_byte[w][i][7:4]]
+                             || (order_next_ok[w] && lits_next_span[w][i][order_byte[w][i][7:4]]))
+                         && !past_span[w][i][order_byte[w][i][7:4]]
+                         && !(order_next_ok[w] && past_next_span[w][i][order_byte[w][i][7:4]]);
+        cut_count[w][i] = (lits_end[w][i] > order_end[w]) ? 5'(order_end[w] - 6'(i) - 6'd1) : 5'(order_byte[w][i][7:4]);
       end
     end
   end
@@ -186,6 +238,8 @@ module dse_lane_parser
   logic [3:0] token_match;
   logic [7:0] ext_byte;
   logic [5:0] token_consume;
+  logic       token_wrap;
+  logic       lits_offset_wrap;
   logic [4:0] token_cut_count;
   logic       token_fit;
   logic       token_exact;
@@ -209,6 +263,8 @@ module dse_lane_parser
   assign token = order_token[head_slot];
   assign ext_byte = order_ext[head_slot];
   assign token_consume = order_consume[head_slot];
+  assign token_wrap = |(pointer_hot & order_wrap[head_slot]);
+  assign lits_offset_wrap = ({1'b0, pointer} + 6'(lit_left[4:0]) >= 6'd14);
   assign token_cut_count = order_cut[head_slot];
   assign token_fit = |(pointer_hot & token_fits[head_slot]);
   assign token_exact = |(pointer_hot & token_final[head_slot]);
@@ -325,10 +381,10 @@ module dse_lane_parser
   logic         cut_match;
   logic         block_done;
   logic [5:0]   consume;
+  logic         consume_wrap;
   parse_state_t state_next;
   logic [15:0]  lit_left_next;
   logic         starting;
-  logic         step_taken;
   logic         match_ext_step;
 
   assign can_issue = !cmd_valid || !cmd_full;
@@ -347,6 +403,7 @@ module dse_lane_parser
     cut_match = 1'b0;
     block_done = 1'b0;
     consume = {1'b0, pointer};
+    consume_wrap = pointer[4];
     state_next = state;
     lit_left_next = lit_left;
 
@@ -356,10 +413,12 @@ module dse_lane_parser
           take_end = 1'b1;
         end else if (!have_one) begin
           // block ends after a match
-          write_cmd = 1'b1;
-          new_valid = 1'b1;
-          new_last = 1'b1;
-          block_done = 1'b1;
+          if (end_seen) begin
+            write_cmd = 1'b1;
+            new_valid = 1'b1;
+            new_last = 1'b1;
+            block_done = 1'b1;
+          end
         end else if (token_lits != 4'd15) begin
           if (token_fit) begin
             write_cmd = 1'b1;
@@ -367,6 +426,7 @@ module dse_lane_parser
             new_count = 5'(token_lits);
             new_match = 1'b1;
             consume = token_consume;
+            consume_wrap = token_wrap;
             state_next = parse_state_t'(match_long ? MATCH_EXT : TOKEN);
           end else if (end_seen) begin
             // final literals, or a cut sequence
@@ -381,6 +441,7 @@ module dse_lane_parser
           if (have_two) begin
             lit_left_next = first_ext_sum;
             consume = {1'b0, pointer} + 6'd2;
+            consume_wrap = (pointer >= 5'd14);
             state_next = parse_state_t'((ext_byte == 8'hFF) ? LIT_EXT : LITERALS);
           end else if (end_seen) begin
             write_cmd = 1'b1;
@@ -395,6 +456,7 @@ module dse_lane_parser
       LIT_EXT: begin
         if (have_one) begin
           consume = ext_consume;
+          consume_wrap = ext_consume[5] || ext_consume[4];
           state_next = parse_state_t'(ext_stop ? LIT_SUM : LIT_EXT);
         end else if (end_seen) begin
           write_cmd = 1'b1;
@@ -418,6 +480,7 @@ module dse_lane_parser
           new_count = lit_left[4:0];
           new_match = 1'b1;
           consume = {1'b0, pointer} + 6'(lit_left[4:0]) + 6'd2;
+          consume_wrap = lits_offset_wrap;
           state_next = parse_state_t'(match_long ? MATCH_EXT : TOKEN);
         end else if (lit_short && end_seen && have_lits && !past_lits) begin
           write_cmd = 1'b1;
@@ -432,6 +495,7 @@ module dse_lane_parser
           new_valid = 1'b1;
           new_count = 5'd16;
           consume = {1'b0, pointer} + 6'd16;
+          consume_wrap = 1'b1;
           lit_left_next = lit_left - 16'd16;
           state_next = parse_state_t'((lit_left == 16'd16) ? OFFSET : LITERALS);
         end else if (end_seen) begin
@@ -451,6 +515,7 @@ module dse_lane_parser
           new_valid = !match_long;
           new_match = 1'b1;
           consume = {1'b0, pointer} + 6'd2;
+          consume_wrap = (pointer >= 5'd14);
           state_next = parse_state_t'(match_long ? MATCH_EXT : TOKEN);
         end else if (end_seen) begin
           write_cmd = 1'b1;
@@ -466,6 +531,7 @@ module dse_lane_parser
         if (have_one) begin
           finish_match = (token != 8'hFF);
           consume = {1'b0, pointer} + 6'd1;
+          consume_wrap = (pointer >= 5'd15);
           state_next = parse_state_t'((token != 8'hFF) ? TOKEN : MATCH_EXT);
         end else if (end_seen) begin
           // a cut sequence keeps its literals and drops its match
@@ -481,105 +547,52 @@ module dse_lane_parser
     endcase
   end
 
-  assign step_taken = write_cmd || take_end || finish_match || cut_match || (consume != {1'b0, pointer});
 
   // window advance
   logic       merge_end;
-  logic [1:0] drop_words;
 
   assign match_ext_step = (state == MATCH_EXT) && have_one;
   assign merge_end = block_done && head_last && next_valid && next_end;
 
-  // the last word of a block leaves only with the block, so that an empty end is still seen
+  // the last word of a block leaves only with the block, so that an empty end is still seen, and the
+  // newest word stays until the block is done, because a cut word after it ends the block; the
+  // window moves on the wrap flag of each branch rather than on the consumed count
   logic [4:0] pointer_next;
+  logic       head_drop;
+  logic       head_keep;
+  logic       shift_next;
 
   always_comb begin
-    pointer_next = consume[4:0];
     if (!act) begin
-      drop_words = 2'd0;
       pointer_next = pointer;
-    end else if (take_end) begin
-      drop_words = 2'd1;
+    end else if (take_end || block_done) begin
       pointer_next = 5'd0;
-    end else if (block_done) begin
-      drop_words = (head_last && !merge_end) ? 2'd1 : 2'd2;
-      pointer_next = 5'd0;
-    end else if (head_last) begin
-      drop_words = 2'd0;
-    end else if (next_last && consume == 6'd32) begin
-      drop_words = 2'd1;
-      pointer_next = 5'd16;
+    end else if (head_last || !next_valid) begin
+      pointer_next = consume[4:0];
     end else begin
-      drop_words = consume[5:4];
-      pointer_next = {1'b0, consume[3:0]};
+      pointer_next = {consume[5], consume[3:0]};
     end
   end
 
-  logic head_keep;
-  logic shift_next;
-
-  assign head_keep = head_valid && (drop_words == 2'd0);
-  assign shift_next = (drop_words == 2'd1) && next_valid;
+  assign head_drop = act && (take_end || block_done || (next_valid && !head_last && consume_wrap));
+  assign head_keep = head_valid && !head_drop;
+  assign shift_next = next_valid && act
+                   && (take_end || (block_done ? (head_last && !merge_end) : (!head_last && consume_wrap)));
   assign link_pop = link_valid && !(head_keep && next_valid);
 
-  logic       link_last;
-  logic [4:0] link_bytes;
-  logic [6:0] limit_keep;
-  logic [6:0] limit_shift;
-  logic [6:0] limit_load;
-
-  assign link_last = link_word[LAST_BIT];
-  assign link_bytes = link_word[BYTES_LSB +: 5];
-  assign limit_keep = next_valid ? window_limit(head_last, head_bytes, 1'b1, next_last, next_bytes)
-                                 : window_limit(head_last, head_bytes, link_valid, link_last, link_bytes);
-  assign limit_shift = window_limit(next_last, next_bytes, link_valid, link_last, link_bytes);
-  assign limit_load = window_limit(link_last, link_bytes, 1'b0, 1'b0, 5'd0);
-
-  // bytes inside the block and bytes of 255, worked out for each way the window can move
-  logic [15:0] head_full;
-  logic [15:0] next_full;
+  // flags taken with each word: bytes inside the block, and bytes of 255
+  logic [15:0] link_inside;
   logic [15:0] link_full;
-  logic [31:0] inside_keep;
-  logic [31:0] inside_shift;
-  logic [31:0] inside_load;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      head_full[i] = (head_word[8*i +: 8] == 8'hFF);
-      next_full[i] = (next_word[8*i +: 8] == 8'hFF);
+      link_inside[i] = !link_word[LAST_BIT] || (5'(i) < link_word[BYTES_LSB +: 5]);
       link_full[i] = (link_word[8*i +: 8] == 8'hFF);
-    end
-    for (int i = 0; i < 32; i++) begin
-      inside_keep[i] = (6'(i) < limit_keep[5:0]);
-      inside_shift[i] = (6'(i) < limit_shift[5:0]);
-      inside_load[i] = (6'(i) < limit_load[5:0]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      end_seen <= 1'b0;
-      window_end <= 6'd0;
-      byte_inside <= 32'd0;
-      byte_full <= 32'd0;
-    end else if (head_keep) begin
-      {end_seen, window_end} <= limit_keep;
-      byte_inside <= inside_keep;
-      byte_full <= inside_keep & {next_valid ? next_full : link_full, head_full};
-    end else if (shift_next) begin
-      {end_seen, window_end} <= limit_shift;
-      byte_inside <= inside_shift;
-      byte_full <= inside_shift & {link_full, next_full};
-    end else begin
-      {end_seen, window_end} <= limit_load;
-      byte_inside <= inside_load;
-      byte_full <= inside_load & {16'd0, link_full};
     end
   end
 
   // two window slots; a slot clocks only when it takes a link word, so the parse decision
   // drives two clock gates instead of a select on every window bit
-  logic [1:0]   slot_valid;
   logic [1:0]   slot_fill;
   logic         fill_next;
   logic         fill_head;
@@ -588,14 +601,16 @@ module dse_lane_parser
   assign next_valid = slot_valid[!head_slot];
   assign head_word = head_slot ? slot_word[1] : slot_word[0];
   assign next_word = head_slot ? slot_word[0] : slot_word[1];
-  assign fill_next = head_keep && !next_valid;
+  assign fill_next = !next_valid;
   assign fill_head = !head_keep;
   assign slot_fill[0] = link_valid && ((fill_next && head_slot) || (fill_head && !head_slot));
   assign slot_fill[1] = link_valid && ((fill_next && !head_slot) || (fill_head && head_slot));
 
   for (genvar x = 0; x < 2; x++) begin : g_slot
     logic         slot_clk;
-    logic [148:0] word;
+    logic [149:0] word;
+    logic [15:0]  word_inside;
+    logic [15:0]  word_full;
 
     dse_clock_gate u_slot_gate (
       .clk(clk),
@@ -606,25 +621,47 @@ module dse_lane_parser
 
     always_ff @(posedge slot_clk) begin
       word <= link_word;
+      word_inside <= link_inside;
+      word_full <= link_full;
     end
 
     assign slot_word[x] = word;
+    assign slot_inside[x] = word_inside;
+    assign slot_full[x] = word_full;
   end
+
+  // each slot also keeps whether it holds a word that cuts the block before it, or one that
+  // continues it, so that the block end needs no valid bit
+  logic link_cut_word;
+  logic link_more_word;
+
+  assign link_cut_word = link_valid && link_word[CUT_BIT];
+  assign link_more_word = link_valid && !link_word[CUT_BIT];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 2'b00;
+      slot_cut <= 2'b00;
+      slot_more <= 2'b00;
       head_slot <= 1'b0;
     end else if (head_keep) begin
       if (!next_valid) begin
         slot_valid[!head_slot] <= link_valid;
+        slot_cut[!head_slot] <= link_cut_word;
+        slot_more[!head_slot] <= link_more_word;
       end
     end else if (shift_next) begin
       slot_valid[head_slot] <= link_valid;
+      slot_cut[head_slot] <= link_cut_word;
+      slot_more[head_slot] <= link_more_word;
       head_slot <= !head_slot;
     end else begin
       slot_valid[head_slot] <= link_valid;
+      slot_cut[head_slot] <= link_cut_word;
+      slot_more[head_slot] <= link_more_word;
       slot_valid[!head_slot] <= 1'b0;
+      slot_cut[!head_slot] <= 1'b0;
+      slot_more[!head_slot] <= 1'b0;
     end
   end
 
@@ -655,16 +692,17 @@ module dse_lane_parser
       if (state == TOKEN) begin
         match_nibble <= token_match;
       end
+      // a block opens on its first word even before its first step, and its first command
+      // carries the block start
       if (block_done) begin
         block_active <= 1'b0;
-        first_pending <= 1'b0;
-      end else if (starting && step_taken && !take_end) begin
+      end else if (starting && !take_end) begin
         block_active <= 1'b1;
-        first_pending <= !write_cmd;
-        dec_len_held <= head_word[LEN_LSB +: 14];
-      end else if (write_cmd) begin
-        first_pending <= 1'b0;
       end
+      if (starting) begin
+        dec_len_held <= head_word[LEN_LSB +: 14];
+      end
+      first_pending <= (starting || first_pending) && !write_cmd;
     end
   end
 
@@ -679,6 +717,16 @@ module dse_lane_parser
     end
   end
 
+  // the wide fields load on every step outside a match extension, which only a pending command
+  // waits through, so their enable needs no decision
+  always_ff @(posedge clk) begin
+    if (act && state != MATCH_EXT) begin
+      cmd_lits <= lit_slice;
+      cmd_offset <= offset_value;
+      cmd_dec_len <= starting ? head_word[LEN_LSB +: 14] : dec_len_held;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (act && take_end) begin
       cmd_lit_count <= 5'd0;
@@ -689,13 +737,10 @@ module dse_lane_parser
       cmd_desc <= head_word[DESC_W-1:0];
       cmd_bad <= 1'b0;
     end else if (act && write_cmd) begin
-      cmd_lits <= lit_slice;
       cmd_lit_count <= new_count;
       cmd_match <= new_match;
-      cmd_offset <= offset_value;
       cmd_match_len <= match_len_short;
       cmd_block_first <= starting || first_pending;
-      cmd_dec_len <= starting ? head_word[LEN_LSB +: 14] : dec_len_held;
       cmd_block_last <= new_last;
       cmd_page_end <= merge_end;
       cmd_desc <= next_word[DESC_W-1:0];
@@ -713,12 +758,21 @@ module dse_lane_parser
     end
   end
 
+  // assertions hold only once a reset has been seen, since gate-level runs start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(act && !block_done && !take_end) || (consume <= 6'd32))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(act && !block_done && !take_end) || (consume <= 6'd32))
     else $error("parser step past the window");
-  assert property (@(posedge clk) disable iff (!rst_n) !(act && drop_words == 2'd2) || (next_valid))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(act && block_done && !(head_last && !merge_end)) || (next_valid))
     else $error("parser dropped a missing word");
-  assert property (@(posedge clk) disable iff (!rst_n) !(cmd_valid) || (cmd_lit_count <= 5'd16))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(cmd_valid) || (cmd_lit_count <= 5'd16))
     else $error("literal slice too long");
 
 endmodule

@@ -176,14 +176,18 @@ module dse_lane_plan
 
   // every step takes two credits and gives back the unused ones a cycle later, which keeps the
   // step length off the credit loop
-  logic [1:0] refund;
+  logic [1:0]          refund;
+  logic [CREDIT_W-1:0] credits_kept;
+
+  assign credits_kept = credits - (go ? CREDIT_W'(2) : CREDIT_W'(0)) + CREDIT_W'(refund);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_W'(OUT_SLOTS);
       refund <= 2'd0;
     end else begin
-      credits <= credits - (go ? CREDIT_W'(2) : CREDIT_W'(0)) + CREDIT_W'(word_taken) + CREDIT_W'(refund);
+      // word_taken follows the late dec_ready, so it only adds one to a sum worked out before it
+      credits <= word_taken ? credits_kept + CREDIT_W'(1) : credits_kept;
       refund <= !go ? 2'd0 : issue ? 2'd2 - reserve : 2'd2;
     end
   end
@@ -303,12 +307,21 @@ module dse_lane_plan
     end
   end
 
+  // assertions hold only once a reset has been seen, since gate-level runs start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_W'(OUT_SLOTS))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credits <= CREDIT_W'(OUT_SLOTS))
     else $error("output credits above the slot count");
-  assert property (@(posedge clk) disable iff (!rst_n) !(go && issue) || (dest + 14'(count) <= PAGE_LIMIT))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(go && issue) || (dest + 14'(count) <= PAGE_LIMIT))
     else $error("page runs past the window");
-  assert property (@(posedge clk) disable iff (!rst_n) !(load) || (cmd_lit_count <= 5'd16))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(load) || (cmd_lit_count <= 5'd16))
     else $error("literal slice too long");
 
 endmodule
