@@ -45,29 +45,65 @@ module dse_filter_eval
     head_take[turn] = take;
   end
 
-  // field stage, then compare stage
-  logic              field_valid;
-  logic [LANE_W-1:0] field_lane;
-  logic [TAG_W-1:0]  field_tag;
-  logic              term_valid;
-  logic [LANE_W-1:0] term_lane;
-  logic [TAG_W-1:0]  term_tag;
+  // lane select, kept as one-hot rings of the turn in one copy per 32 row
+  // bits, so that no select line drives more than 32 mux bits
+  localparam int SELECT_COPIES = 8;
+
+  logic [SELECT_COPIES-1:0][NUM_LANES-1:0] select;
+  logic [255:0]                            row_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < SELECT_COPIES; c++) begin
+        select[c] <= NUM_LANES'(1);
+      end
+    end
+    else begin
+      for (int c = 0; c < SELECT_COPIES; c++) begin
+        select[c] <= {select[c][NUM_LANES-2:0], select[c][NUM_LANES-1]};
+      end
+    end
+  end
+
+  always_comb begin
+    row_head = '0;
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      for (int n = 0; n < NUM_LANES; n++) begin
+        row_head[32*c +: 32] = row_head[32*c +: 32] | (head_data[n][32*c +: 32] & {32{select[c][n]}});
+      end
+    end
+  end
+
+  // word stage, field stage, then compare stage
+  logic                 word_valid;
+  logic [LANE_W-1:0]    word_lane;
+  logic [TAG_W-1:0]     word_tag;
+  logic                 field_valid;
+  logic [LANE_W-1:0]    field_lane;
+  logic [TAG_W-1:0]     field_tag;
+  logic                 term_valid;
+  logic [LANE_W-1:0]    term_lane;
+  logic [TAG_W-1:0]     term_tag;
   logic [NUM_TERMS-1:0] term_bits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      word_valid <= 1'b0;
       field_valid <= 1'b0;
       term_valid <= 1'b0;
     end
     else begin
-      field_valid <= take;
+      word_valid <= take;
+      field_valid <= word_valid;
       term_valid <= field_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    field_lane <= turn;
-    field_tag <= head_tag[turn];
+    word_lane <= turn;
+    word_tag <= head_tag[turn];
+    field_lane <= word_lane;
+    field_tag <= word_tag;
     term_lane <= field_lane;
     term_tag <= field_tag;
   end
@@ -75,7 +111,7 @@ module dse_filter_eval
   for (genvar t = 0; t < NUM_TERMS; t++) begin : g_term
     dse_filter_term u_term (
       .clk(clk),
-      .row(head_data[turn]),
+      .row(row_head),
       .cfg(term_cfg[t]),
       .constant(term_const[t]),
       .result(term_bits[t])

@@ -440,6 +440,16 @@ module dse_filter_lane
     end
   end
 
+  // assertions hold only once a reset has been seen, because gate-level runs
+  // start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // decision within nine cycles of a row head at the port, which is eight
   // cycles after the head word leaves the input register
   // a reset inside the window discards the row, so the check is skipped then
@@ -450,7 +460,7 @@ module dse_filter_lane
     assign head_hit[i] = head_load & (in_tag == TAG_W'(i));
     assign decide_hit[i] = decide_valid & (decide_tag == TAG_W'(i));
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !($past(head_hit[i], 8) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
         && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7))
       || decide_hit[i] || $past(decide_hit[i], 1) || $past(decide_hit[i], 2) || $past(decide_hit[i], 3)
@@ -459,10 +469,10 @@ module dse_filter_lane
   end
 
   // the shared terms take each lane's row head before the next one arrives
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !head_load || !head_valid || head_take);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(dec_valid && dec_nodata) || dec_end);
 
 endmodule

@@ -16,25 +16,33 @@ module dse_filter_term (
   assign signed_compare = cfg[7];
   assign op = cfg[10:8];
 
-  // field select and extension
+  // word select, registered ahead of the byte select and extension
   logic [63:0] word;
+  logic [63:0] word_q;
+
+  assign word = row[64*offset[4:3] +: 64];
+
+  always_ff @(posedge clk) begin
+    word_q <= word;
+  end
+
+  // field select and extension
   logic [7:0]  field_byte;
   logic [15:0] field_half;
   logic [31:0] field_quad;
   logic [63:0] field;
   logic [63:0] field_q;
 
-  assign word = row[64*offset[4:3] +: 64];
-  assign field_byte = word[8*offset[2:0] +: 8];
-  assign field_half = word[16*offset[2:1] +: 16];
-  assign field_quad = word[32*offset[2] +: 32];
+  assign field_byte = word_q[8*offset[2:0] +: 8];
+  assign field_half = word_q[16*offset[2:1] +: 16];
+  assign field_quad = word_q[32*offset[2] +: 32];
 
   always_comb begin
     case (width)
       2'd0: field = {{56{signed_compare & field_byte[7]}}, field_byte};
       2'd1: field = {{48{signed_compare & field_half[15]}}, field_half};
       2'd2: field = {{32{signed_compare & field_quad[31]}}, field_quad};
-      default: field = word;
+      default: field = word_q;
     endcase
   end
 
