@@ -1,4 +1,5 @@
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -13,10 +14,8 @@ MAX_BLOCKS = 16
 MAX_PAGE_BEATS = 256
 BEAT_BYTES = 32
 LINK_BYTES = 16
-NUM_TERMS = 8
 NUM_LANES = 4
-TABLE_ENTRIES = 1 << NUM_TERMS
-ENGINE_ID = (0x0D5E << 16) | (NUM_LANES << 8) | NUM_TERMS
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "dse_pkg.sv"
 
 OP_EQ, OP_NE, OP_LT, OP_LE, OP_GT, OP_GE = range(6)
 OP_NAMES = ["=", "!=", "<", "<=", ">", ">=", "false", "false"]
@@ -58,6 +57,27 @@ def extend(value, width, signed):
 
 def compare_value(pattern, signed):
     return as_signed(pattern) if signed else pattern & MASK64
+
+
+# number of terms, taken from the package so that cases follow the built engine
+
+def package_terms(path=PACKAGE):
+    match = re.search(r"localparam\s+int\s+NUM_TERMS\s*=\s*(\d+)\s*;", Path(path).read_text())
+    if match is None:
+        raise ValueError(f"{path}: no NUM_TERMS")
+    return int(match.group(1))
+
+
+def use_terms(count):
+    # whole table words, all of them below 0x300
+    global NUM_TERMS, TABLE_ENTRIES, ENGINE_ID
+    assert 5 <= count <= 11, f"{count} terms"
+    NUM_TERMS = count
+    TABLE_ENTRIES = 1 << count
+    ENGINE_ID = (0x0D5E << 16) | (NUM_LANES << 8) | count
+
+
+use_terms(package_terms())
 
 
 # terms and configuration
@@ -117,6 +137,7 @@ class Config:
         self.row_len = row_len
         self.terms = list(terms) if terms else [Term() for _ in range(NUM_TERMS)]
         self.table = list(table) if table else [1] * TABLE_ENTRIES
+        assert len(self.terms) == NUM_TERMS and len(self.table) == TABLE_ENTRIES, "terms or table of another size"
         self.key_term = key_term
         self.key_enable = key_enable
 

@@ -645,9 +645,14 @@ module dse_top_tb;
     reg_write(REG_CTRL, 0);
     wait_drained();
     $readmemh({"tests/cases/", name, ".cfg.hex"}, cfg_mem);
-    count = int'(cfg_mem[0]);
+    count = int'(cfg_mem[0][31:0]);
     if (count <= 0 || count >= CFG_DEPTH) begin
       fail($sformatf("case %s: no configuration read", name));
+      count = 0;
+    end
+    if (int'(cfg_mem[0][43:32]) != NUM_TERMS) begin
+      fail($sformatf("case %s was written for %0d terms, the package has %0d: rerun model/make_cases.py", name,
+                     int'(cfg_mem[0][43:32]), NUM_TERMS));
       count = 0;
     end
     for (int entry = 1; entry <= count; entry++) begin
@@ -835,7 +840,7 @@ module dse_top_tb;
   task automatic test_registers();
     logic [11:0] unmapped [6] = '{12'h030, 12'h0F0, 12'h0FC, 12'h300, 12'h7F0, 12'hFFC};
     logic [31:0] row_lengths [5] = '{40, 136, 248, 256, 32};
-    logic [31:0] key_selects [3] = '{32'h107, 32'h003, 32'h000};
+    logic [31:0] key_selects [3] = '{32'h100 | (NUM_TERMS - 1), 32'h003, 32'h000};
     logic [31:0] bad_row_lengths [7] = '{0, 24, 36, 260, 264, 504, 33};
     logic [31:0] bad_key_selects [3] = '{NUM_TERMS, 15, 32'h100 | NUM_TERMS};
     logic [31:0] value;
@@ -901,21 +906,36 @@ module dse_top_tb;
     end
     for (int word = TABLE_WORDS - 1; word >= 0; word--) begin
       reg_check(REG_TABLE_BASE + 12'(4 * word), shadow[REG_TABLE_BASE + 12'(4 * word)]);
-      reg_check(REG_TERM_BASE + 12'(16 * word + 4), shadow[REG_TERM_BASE + 12'(16 * word + 4)]);
+      if (word < NUM_TERMS) begin
+        reg_check(REG_TERM_BASE + 12'(16 * word + 4), shadow[REG_TERM_BASE + 12'(16 * word + 4)]);
+      end
     end
 
-    // filter addresses past the last term and table word read 0, answered OKAY or DECERR
+    // filter addresses past the last term and table word: DECERR, read 0, and no write lands on a used register
     for (int term = NUM_TERMS; term < 16; term++) begin
-      axi_read_raw(REG_TERM_BASE + 12'(16 * term), 0, data, read_response, read_answered);
-      if (data !== 0 || (read_response !== RESP_OKAY && read_response !== RESP_DECERR)) begin
-        fail($sformatf("read of unused term %0d: %h (%s)", term, data, resp_name(read_response)));
+      for (int part = 0; part < 4; part++) begin
+        address = REG_TERM_BASE + 12'(16 * term + 4 * part);
+        reg_check(address, 0, RESP_DECERR);
+        if (part == term % 4) begin
+          reg_write(address, 32'h7FF, RESP_DECERR);
+        end
       end
     end
-    if (TABLE_WORDS < 128) begin
-      axi_read_raw(REG_TABLE_BASE + 12'(4 * TABLE_WORDS), 0, data, read_response, read_answered);
-      if (data !== 0 || (read_response !== RESP_OKAY && read_response !== RESP_DECERR)) begin
-        fail($sformatf("read past the table: %h (%s)", data, resp_name(read_response)));
+    for (int word = TABLE_WORDS; word < 64; word += (word < TABLE_WORDS + 8 ? 1 : 7)) begin
+      reg_check(REG_TABLE_BASE + 12'(4 * word), 0, RESP_DECERR);
+      reg_write(REG_TABLE_BASE + 12'(4 * word), 32'h0, RESP_DECERR);
+    end
+    if (TABLE_WORDS < 64) begin
+      reg_check(12'h2FC, 0, RESP_DECERR);
+    end
+    for (int term = 0; term < NUM_TERMS; term++) begin
+      for (int part = 0; part < 3; part++) begin
+        address = REG_TERM_BASE + 12'(16 * term + 4 * part);
+        reg_check(address, shadow[address]);
       end
+    end
+    for (int word = 0; word < TABLE_WORDS; word++) begin
+      reg_check(REG_TABLE_BASE + 12'(4 * word), shadow[REG_TABLE_BASE + 12'(4 * word)]);
     end
 
     // values out of range
@@ -934,13 +954,13 @@ module dse_top_tb;
     reg_write(REG_IRQ_ENABLE, 3, RESP_SLVERR, 4'hE);
     reg_write(REG_CTRL, 1, RESP_SLVERR, 4'h0);
     reg_write(REG_TERM_BASE + 4, 32'h01020304, RESP_SLVERR, 4'h7);
-    reg_write(REG_TABLE_BASE + 8, 32'h0, RESP_SLVERR, 4'hB);
+    reg_write(REG_TABLE_BASE + 12'(4 * (TABLE_WORDS - 1)), 32'h0, RESP_SLVERR, 4'hB);
     reg_write(REG_KEY_SEL, 32'h002, RESP_SLVERR, 4'h1);
     reg_check(REG_ROW_LEN, 32);
     reg_check(REG_IRQ_ENABLE, 0);
     reg_check(REG_CTRL, 0);
     reg_check(REG_TERM_BASE + 4, shadow[REG_TERM_BASE + 4]);
-    reg_check(REG_TABLE_BASE + 8, shadow[REG_TABLE_BASE + 8]);
+    reg_check(REG_TABLE_BASE + 12'(4 * (TABLE_WORDS - 1)), shadow[REG_TABLE_BASE + 12'(4 * (TABLE_WORDS - 1))]);
     reg_check(REG_KEY_SEL, 32'h105);
 
     // address and data in either order
@@ -987,14 +1007,14 @@ module dse_top_tb;
     reg_write(REG_KEY_SEL, 32'h102, RESP_SLVERR);
     reg_write(REG_TERM_BASE + 16 * 3, 32'h000, RESP_SLVERR);
     reg_write(REG_TERM_BASE + 16 * 3 + 4, 32'h1, RESP_SLVERR);
-    reg_write(REG_TABLE_BASE + 4 * 2, 32'h0, RESP_SLVERR);
+    reg_write(REG_TABLE_BASE + 12'(4 * (TABLE_WORDS - 1)), 32'h0, RESP_SLVERR);
     reg_write(REG_CTRL, 0);
     reg_check(REG_CTRL, 0);
     reg_write(REG_TABLE_BASE, 32'h0, RESP_SLVERR);
     reg_check(REG_ROW_LEN, shadow[REG_ROW_LEN]);
     reg_check(REG_KEY_SEL, shadow[REG_KEY_SEL]);
     reg_check(REG_TERM_BASE + 16 * 3, shadow[REG_TERM_BASE + 16 * 3]);
-    reg_check(REG_TABLE_BASE + 4 * 2, shadow[REG_TABLE_BASE + 4 * 2]);
+    reg_check(REG_TABLE_BASE + 12'(4 * (TABLE_WORDS - 1)), shadow[REG_TABLE_BASE + 12'(4 * (TABLE_WORDS - 1))]);
     wait_drained();
     reg_write(REG_TABLE_BASE, shadow[REG_TABLE_BASE]);
     reg_write(REG_CTRL, 1);
@@ -1036,8 +1056,8 @@ module dse_top_tb;
     bit answered;
     load_phase("reset_pre");
     configure("reset_pre");
-    reg_write(REG_TERM_BASE + 16 * 7 + 8, 32'hDEADBEEF);
-    reg_write(REG_TERM_BASE + 16 * 6, 32'h2A5);
+    reg_write(REG_TERM_BASE + 12'(16 * (NUM_TERMS - 1) + 8), 32'hDEADBEEF);
+    reg_write(REG_TERM_BASE + 12'(16 * (NUM_TERMS - 2)), 32'h2A5);
     reg_write(REG_KEY_SEL, 32'h003);
     reg_write(REG_IRQ_ENABLE, 32'h1);
     reg_write(REG_CTRL, 1);
@@ -1235,9 +1255,11 @@ module dse_top_tb;
       "index16": run_workload("index16", "index16_bytes_per_cycle");
       "offsets": begin
         run_phase("offsets");
+        run_phase("lengths");
         input_gaps = 1'b1;
         ready_mode = 1;
         run_phase("offsets");
+        run_phase("lengths");
         input_gaps = 1'b0;
         ready_mode = 3;
         run_phase("offsets");
@@ -1265,9 +1287,11 @@ module dse_top_tb;
       "malformed": begin
         run_phase("malformed");
         run_phase("malformed_key");
+        run_phase("blocks");
         input_gaps = 1'b1;
         ready_mode = 1;
         run_phase("malformed");
+        run_phase("blocks");
       end
       "stall": begin
         ready_mode = 4;
