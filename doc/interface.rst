@@ -237,7 +237,7 @@ A write to a read-only register is answered OKAY and changes nothing. STATUS.dra
 Register map
 ------------
 
-Every register is 32 bits and lives in the ``clk`` domain. Bits not listed read 0 and ignore writes. RW1C bits are cleared by writing 1. The addresses mapped are those listed, with n from 0 to ``NUM_TERMS`` - 1 and i from 0 to 2^NUM_TERMS/32 - 1. With eight terms the term registers span 0x100 to 0x17F and the table 0x200 to 0x21F.
+Every register is 32 bits and lives in the ``clk`` domain. Bits not listed read 0 and ignore writes. RW1C bits are cleared by writing 1. The addresses mapped are those listed, with n from 0 to ``NUM_TERMS`` - 1 and i from 0 to 2^NUM_TERMS/32 - 1. With six terms the term registers span 0x100 to 0x15F and the table 0x200 to 0x207.
 
 ================  ==================  ===========  ===========  ==========================================
 address           name                access       reset        fields

@@ -31,7 +31,7 @@ Levels
 
 The first estimate is 20,000 cells for a lane, 22,000 for the filter at eight terms and 12,000 for the top's own logic. The partitions are hardened once each and instantiated without parameter override. Data flows from the south edge through the input stage and the header unit into each lane's data buffer, over the lane's link into the lane, from the lanes into the filter, and from the filter through the output stage back to the south edge.
 
-``NUM_TERMS`` in the package ``dse_pkg`` sets the number of predicate terms. The engine is built and signed off with 8, and the page format and register map leave room for 6 to 10. The truth table has 2^NUM_TERMS entries, so the value changes the filter's size and nothing else. It also appears in the ID register.
+``NUM_TERMS`` in the package ``dse_pkg`` sets the number of predicate terms. The engine is built with 6, the value within the accepted 6 to 10 whose synthesized filter comes nearest the filter's estimate of 22,000 cells, and the page format and register map leave room for 10. The truth table has 2^NUM_TERMS entries, so the value changes the filter's size and nothing else. It also appears in the ID register.
 
 Clocks and modes
 ----------------
