@@ -132,10 +132,11 @@ $(OUT)/reports/ir.txt: $(OUT)/stamps/ir
 	$(call run,$(OPENROAD) flow/ir.tcl,ir)
 
 $(OUT)/stamps/image: FORCE $(OUT)/8_place.odb
-	$(call stamp,image,flow/image.tcl $(OUT)/8_place.odb,TECH_LEF)
-# the viewer draws without a display
+	$(call stamp,image,flow/image.tcl scripts/palette_png $(OUT)/8_place.odb,TECH_LEF)
+# the viewer draws without a display; a palette keeps the picture to a few hundred kB
 build/$(LEVEL)_place.png: $(OUT)/stamps/image
 	$(call run,PICTURE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) $(OPENROAD) flow/image.tcl,image)
+	scripts/palette_png $@
 
 # the top places the partitions from their views
 # (PARTITION_VIEWS=keep takes the views as they stand, while a partition is being rebuilt)
@@ -143,7 +144,7 @@ PARTITION_VIEWS ?= rebuild
 ifeq ($(LEVEL),dse_top)
 $(addprefix $(OUT)/stamps/,scan floorplan macros pins pdn global place abstract ir): $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS)
 ifeq ($(PARTITION_VIEWS),rebuild)
-$(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS): FORCE
+$(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYPICAL_LIBS) $(BLOCK_FAST_LIBS): FORCE
 	$(MAKE) LEVEL=$(notdir $(@D)) abstract
 endif
 endif

@@ -53,16 +53,18 @@ set_output_delay {*}$control -min 0 $control_outputs
 # resets
 # rst_n is asynchronous at the pin and feeds only its two-flop synchronizer on
 # clk, so its wire is bounded to one functional core period instead of a
-# port budget
+# port budget. The port has a zero input delay on clk because check_setup
+# counts a path from an unclocked input as unconstrained, even where
+# set_max_delay times it. The max delay still replaces the cycle check.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
-# no clock launches rst_n and the synchronizer resolves any sampling edge, so
-# its hold check is dropped
+# the synchronizer resolves any sampling edge, so the hold check is dropped
 set_false_path -hold -from [get_ports rst_n]
 
 # ctrl_rst_n is asynchronous at the pin and feeds only its two-flop synchronizer
 # on ctrl_clk, so its wire is bounded to one functional control period instead
-# of a port budget
+# of a port budget, with a zero input delay on ctrl_clk as for rst_n
+set_input_delay 0 -clock ctrl_clk [get_ports ctrl_rst_n]
 set_max_delay -ignore_clock_latency 1886 -from [get_ports ctrl_rst_n]
-# no clock launches ctrl_rst_n and the synchronizer resolves any sampling edge,
-# so its hold check is dropped
+# the synchronizer resolves any sampling edge, so the hold check is dropped
 set_false_path -hold -from [get_ports ctrl_rst_n]

@@ -11,6 +11,7 @@ export FILTER_MASTER := dse_filter
 export BLOCK_LEFS := build/dse_lane/dse_lane.lef build/dse_filter/dse_filter.lef
 export BLOCK_SLOW_LIBS := build/dse_lane/dse_lane_slow.lib build/dse_filter/dse_filter_slow.lib
 export BLOCK_FAST_LIBS := build/dse_lane/dse_lane_fast.lib build/dse_filter/dse_filter_fast.lib
+export BLOCK_TYPICAL_LIBS := build/dse_lane/dse_lane_typical.lib build/dse_filter/dse_filter_typical.lib
 
 # floorplan: partitions in their arrangement over a strip along the south edge
 export FLOORPLAN_MODE := arrangement

@@ -4,7 +4,11 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
 }
 read_db $::env(OUT)/8_place.odb
 
-# about 1,600 pixels along the longer side
+# about 1,200 pixels along the longer side, and at most 0.25 um a pixel, because the viewer
+# leaves out cells under about a pixel
 set die [[ord::get_db_block] getDieArea]
 set longer [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDefUnits])}]
-save_image -resolution [expr {$longer / 1600.0}] $::env(PICTURE)
+
+# the supply straps would hide the cells
+save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -resolution [expr {min($longer / 1200.0, 0.25)}] $::env(PICTURE)

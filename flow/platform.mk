@@ -44,6 +44,7 @@ export THREADS := 8
 export BLOCK_LEFS :=
 export BLOCK_SLOW_LIBS :=
 export BLOCK_FAST_LIBS :=
+export BLOCK_TYPICAL_LIBS :=
 
 # scan
 export SCAN_MAX_LENGTH := 1000
