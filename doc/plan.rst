@@ -329,10 +329,58 @@ ports                  clock         period    external delay  inside the engine
 
 Every ``in_*`` port goes straight into a register and every ``out_*`` port comes straight from one, so a stream port's budget holds one wire across the strip and one register. For an output the clock latency of the port register counts against its 585 ps. The minimum external delay is 0, so the input paths need hold margin for the port registers' clock latency. Paths between ``clk`` and ``ctrl_clk`` are timed over 943 ps with 78 ps of setup uncertainty and 58 ps of hold uncertainty (the 50 ps edge offset added to 28 ps and 8 ps). Port drivers are ``BUFx4_ASAP7_75t_L`` and loads are 5 fF, or 10 fF on AXI4-Lite and ``irq``.
 
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every signal between levels leaves a register on one side and enters a register on the other. The sending level gets 250 ps (clock to output is 55 to 60 ps at SS in LVT), the wire gets 50 ps across a channel of at most 12 um or into the strip, and 100 ps along the strip or where the links of lanes 1 and 3 cross lanes 0 and 2 on M7. The receiving level gets the rest of the period. Valid and ready signals get a shorter share on the receiving side, so that the sender may decide them from its own state. Partition loads are 10 fF (channel wire and one repeater), and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - delay
+     - share
+   * - lane inputs ``lnk_*``, ``cfg_row_len``
+     - 350 ps in
+     - top 250, wire 100
+   * - lane output ``lnk_ready``
+     - 493 ps out
+     - wire 100, top 393
+   * - lane outputs ``dec_data``, ``dec_end``, ``dec_nodata``, ``dec_desc``
+     - 693 ps out
+     - wire 50, filter 643
+   * - lane output ``dec_valid``
+     - 493 ps out
+     - wire 50, filter 443
+   * - lane input ``dec_ready``
+     - 500 ps in
+     - filter 450, wire 50
+   * - filter inputs ``dec_data``, ``dec_end``, ``dec_nodata``, ``dec_desc``
+     - 300 ps in
+     - lane 250, wire 50
+   * - filter input ``dec_valid``
+     - 500 ps in
+     - lane 450, wire 50
+   * - filter outputs ``dec_ready``, ``slot_valid``, ``sts_valid``
+     - 493 ps out
+     - wire 50, receiver 443
+   * - filter outputs ``slot_data``, ``sts_data``
+     - 693 ps out
+     - wire 50, top 643
+   * - filter inputs ``slot_ready``, ``reg_*``, ``cfg_*``
+     - 350 ps in
+     - top 250, wire 100
+   * - filter outputs ``reg_rdata``, ``key_*``
+     - 693 ps out
+     - wire 100, top 593
+   * - ``rst_n`` of both partitions
+     - 300 ps in
+     - from the top's last reset stage
+
 Pin counts
 ~~~~~~~~~~
 
-The south edge holds 559 pins. The input stream has 264 (256 data, ``in_valid``, two ``in_lane``, ``in_last`` and four ``in_ready``) and the output stream 295 (256 data, four slot valids, 32 status bits, ``out_status_valid``, ``out_valid`` and ``out_ready``). On a 330 um edge that is one pin in about 0.59 um. The west edge holds 194 pins, which are four clocks and resets, 106 AXI4-Lite pins, ``irq``, ``scan_en`` and 41 scan inputs and 41 scan outputs.
+The south edge holds 559 pins. The input stream has 264 (256 data, ``in_valid``, two ``in_lane``, ``in_last`` and four ``in_ready``) and the output stream 295 (256 data, four slot valids, 32 status bits, ``out_status_valid``, ``out_valid`` and ``out_ready``). On the placed die's 443 um edge that is one pin in about 0.79 um. The west edge holds 238 pins, which are four clocks and resets, 106 AXI4-Lite pins, ``irq``, ``scan_en`` and 63 scan inputs and 63 scan outputs.
 
 ========================  ========  ======================
 edge                      pins      length (first estimate)
