@@ -1,0 +1,57 @@
+# Mikulov-DSE
+
+Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database scan offload chip, in ASAP7 at 1.06 GHz. It takes LZ4-compressed 8 KB pages on a 256-bit stream, drops the blocks that the key term rules out, decodes the rest in four lanes at 8 bytes a cycle each, filters every row against six predicate terms through a truth table and returns the qualifying rows as four 64-bit slots with a 32-bit page status. Control is AXI4-Lite. The engine is built hierarchically: the decode lane `dse_lane` is hardened once and placed four times, the filter `dse_filter` once, and the top `dse_top` holds the input and output stages, the header unit, the AXI4-Lite slave and the registers. It has 36 `fakeregfile_128x64` macros.
+
+![dse_top placed](runs/images/dse_top_place.png)
+
+**Status: not signed off.** Every level is synthesized, scan-stitched and placed at 943 ps with positive slack on estimated parasitics. Clock trees, routing, GDS and the sign-off runs have not been made yet, and the late change has not started.
+
+## Targets and results
+
+Timing figures are from placement 2 (runs/placement.rst), at SS with 5% OCV and the specification's uncertainty, on the RTL of commit 053d3e9. Paths through the macros rest on their typical-only view with a 10% derate, so they are estimates.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 943 ps | WNS lane +11.9 ps, filter +27.8 ps, top +13.5 ps, TNS 0 (placement, estimated parasitics) | placement 2 |
+| hold at SS and FF | no violation | not run | |
+| control clock | 1,886 ps, synchronous | constrained; top `ctrl_clk` paths +240 ps at placement | placement 2 |
+| stream budgets | 330 ps in and out | in SDC; early sign-off passes | CI |
+| AXI4-Lite and `irq` budgets | 1,040 ps | in SDC; early sign-off passes | CI |
+| sustained throughput | 32 bytes a cycle | 32.000 (`test=workload`) | bench |
+| throughput at the input bound | full rate to 256 beats a page | 31.687 at 255 beats, full rate to 242 (`test=index16`) | bench, open |
+| filter decision | at most 9 cycles | 8 cycles, checked by an RTL assertion | bench |
+| starting utilization | lane 52%, filter 54% | 52.0%, 54.0% at floorplan (55%, 57% placed) | placement 2 |
+| channels between partitions | at most 12 um | 10.8 um | placement 2 |
+| SLVT share | at most 35% of cells | 11 cells or fewer per level | placement 2 |
+| static IR drop | 1% per partition, 2% at the top | lane 0.476% VDD, 0.464% VSS; filter 0.514%, 0.453%; top not run | placement 2 |
+| scan chains | at most 1,000 flip-flops | longest 798 (lane), 842 (filter), 856 (top) | placement 2 |
+| planned cells | lane 20,000, filter 22,000, top 12,000 | 41,304, 17,365 (six terms), 16,949 after synthesis, without the load buffers that the flow removes | runs/synthesis.rst |
+| mutants caught | 26 of 30, 14 of 20 | top 26 and 19, lane 29 and 16, filter 28 and 19 | CI |
+| sign-off at every level | SIGNOFF PASS | not run | |
+
+The lane is 3% over the planned 40,000 cells of its limits (inside the 1.5 times that sign-off allows), mostly because of the 32-word link FIFO that a 16-block index needs. Nothing was padded or cut. Open items stand in signoff/pending.
+
+## Building
+
+The project needs the installed tools: `signoff` (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 and the OpenROAD flow's ASAP7 platform in `$FLOW_HOME`. The build folder is build/.
+
+| command | result |
+|---|---|
+| `make ci` | the test command: lock, design, bench and mutants at every level, the lane's flow through global placement with its checks, early sign-off of every level, and the floorplan and scan check |
+| `make NAME-STAGE` | one stage of one level (`synth`, `scan`, `floorplan`, `macros`, `pins`, `pdn`, `global`, `place`, `abstract`, `ir`, `image`, `check`) |
+| `make` | every level through placement, partition views and IR analysis |
+| `python3 model/make_cases.py` | regenerates the test cases from the reference model |
+
+Stages rerun when the content of their inputs or settings changes.
+
+## Layout
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog: package, wrappers (SRAM, clock gate, reset synchronizer), lane, filter, top, and the macro's simulation model |
+| tb/, tests/cases/, model/ | top-level testbench, generated cases, reference model |
+| constraints/ | SDC by level and mode |
+| flow/, Makefile, scripts/ | the flow's stages and settings, the project's own checks |
+| signoff/ | sign-off configurations, the specification's limits and the open items |
+| doc/ | specification, interface, design review, integration notes |
+| runs/ | run table, run records, pictures and report excerpts |
