@@ -50,12 +50,14 @@ module dse_top_axi (
   logic rvalid;
   logic [1:0]  resp;
   logic [31:0] rdata;
+  logic irq_q;
 
   assign s_axi_awready = write_ready & core_ok & ctrl_rst_n;
   assign s_axi_wready = write_ready & core_ok & ctrl_rst_n;
   assign s_axi_arready = read_ready & core_ok & ctrl_rst_n;
   assign s_axi_bvalid = bvalid & ctrl_rst_n;
   assign s_axi_rvalid = rvalid & ctrl_rst_n;
+  assign irq = irq_q & ctrl_rst_n;
   assign s_axi_bresp = resp;
   assign s_axi_rresp = resp;
   assign s_axi_rdata = rdata;
@@ -145,9 +147,9 @@ module dse_top_axi (
 
   always_ff @(posedge ctrl_clk) begin
     if (!ctrl_rst_n) begin
-      irq <= 1'b0;
+      irq_q <= 1'b0;
     end else begin
-      irq <= irq_pending;
+      irq_q <= irq_pending;
     end
   end
 
