@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 LEVELS := dse_lane dse_filter dse_top
 PARTITIONS := dse_lane dse_filter
-STAGES := synth scan floorplan macros pins pdn global place abstract ir image check
+STAGES := synth scan floorplan macros pins pdn global place cts route eco final gds abstract ir image check
 
 RTL_ROOT ?= rtl
 SDC_DIR ?= constraints
@@ -13,9 +13,9 @@ export RTL_ROOT SDC_DIR CHECKS_FATAL
 
 ifndef LEVEL
 
-.PHONY: all ci clean $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
+.PHONY: all ci signoff clean $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
-all: $(addsuffix -image,$(LEVELS)) $(addsuffix -ir,$(PARTITIONS))
+all: $(addsuffix -gds,$(LEVELS)) $(addsuffix -image,$(LEVELS)) $(addsuffix -abstract,$(PARTITIONS))
 
 $(LEVELS): %: %-place
 
@@ -24,6 +24,9 @@ $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))):
 
 ci:
 	scripts/ci
+
+signoff:
+	scripts/signoff_all
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
@@ -37,6 +40,7 @@ export DESIGN := $(LEVEL)
 export OUT := build/$(LEVEL)
 export FLOW_DIR := flow
 export SDC_FILE := $(SDC_DIR)/$(LEVEL)_func.sdc
+SDC_SOURCES := $(SDC_DIR)/$(LEVEL).sdc
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 SYNTH_SETTINGS := RTL_FILES BLACKBOX_MODULES CLOCK_PERIOD_PS SYNTH_LIBS SYNTH_SEQ_LIB BLACKBOX_LIBS DONT_USE_CELLS
@@ -67,8 +71,13 @@ pins: $(OUT)/5_pins.odb
 pdn: $(OUT)/6_pdn.odb
 global: $(OUT)/7_global.odb
 place: $(OUT)/8_place.odb
+cts: $(OUT)/9_cts.odb
+route: $(OUT)/11_route.odb
+eco: $(OUT)/12_eco.odb
+final: $(OUT)/final.odb
+gds: $(OUT)/final.gds
 ir: $(OUT)/reports/ir.txt
-image: build/$(LEVEL)_place.png
+image: build/$(LEVEL)_place.png build/$(LEVEL)_final.png
 check:
 	CHECK_DB=$${CHECK_DB:-$(OUT)/8_place.odb} $(OPENROAD) scripts/check_floorplan
 
@@ -113,10 +122,50 @@ $(OUT)/stamps/place: FORCE $(OUT)/7_global.odb
 $(OUT)/8_place.odb: $(OUT)/stamps/place
 	$(call run,$(OPENROAD) flow/place.tcl,place)
 
+CTS_SETTINGS := MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_HELD_MASTERS \
+  CTS_HELD_PIN SETUP_MARGIN_PS HOLD_MARGIN_PS FAST_LIBS SCAN_LATENCY_BAND
+ROUTE_SETTINGS := ROUTE_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SLEW_MARGIN ROUTE_HOLD_MARGIN_PS
+FINAL_SETTINGS := FILL_CELLS RCX_RULES
+GDS_SETTINGS := KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY BLOCK_GDS
+
+$(OUT)/stamps/cts: FORCE $(OUT)/8_place.odb
+	$(call stamp,cts,flow/cts.tcl flow/restitch.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/8_place.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS))
+$(OUT)/9_tree.odb: $(OUT)/stamps/cts
+	$(call run,$(OPENROAD) flow/cts.tcl,cts)
+$(OUT)/stamps/cts_repair: FORCE $(OUT)/9_tree.odb
+	$(call stamp,cts_repair,flow/cts_repair.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/9_tree.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS))
+$(OUT)/9_cts.odb: $(OUT)/stamps/cts_repair
+	$(call run,$(OPENROAD) flow/cts_repair.tcl,cts_repair)
+
+$(OUT)/stamps/route: FORCE $(OUT)/9_cts.odb
+	$(call stamp,route,flow/route.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/9_cts.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS))
+$(OUT)/11_route.odb: $(OUT)/stamps/route
+	$(call run,$(OPENROAD) flow/route.tcl,route)
+
+$(OUT)/stamps/extract: FORCE $(OUT)/11_route.odb
+	$(call stamp,extract,flow/extract.tcl $(OPEN_INPUTS) $(OUT)/11_route.odb,$(OPEN_SETTINGS) RCX_RULES)
+$(OUT)/11_route.spef: $(OUT)/stamps/extract
+	$(call run,$(OPENROAD) flow/extract.tcl,extract)
+
+$(OUT)/stamps/eco: FORCE $(OUT)/11_route.odb $(OUT)/11_route.spef
+	$(call stamp,eco,flow/eco.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/11_route.odb $(OUT)/11_route.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS))
+$(OUT)/12_eco.odb: $(OUT)/stamps/eco
+	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+
+$(OUT)/stamps/final: FORCE $(OUT)/12_eco.odb
+	$(call stamp,final,flow/final.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/12_eco.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(FINAL_SETTINGS))
+$(OUT)/final.odb: $(OUT)/stamps/final
+	$(call run,$(OPENROAD) flow/final.tcl,final)
+
+$(OUT)/stamps/gds: FORCE $(OUT)/final.odb
+	$(call stamp,gds,flow/gds.py $(OUT)/final.def $(BLOCK_LEFS) $(BLOCK_GDS),$(OPEN_SETTINGS) $(GDS_SETTINGS))
+$(OUT)/final.gds: $(OUT)/stamps/gds
+	$(call run,$(PYTHON_EXE) flow/gds.py,gds)
+
 # partition views for the top, one corner a session
 abstract: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_slow.lib $(OUT)/$(LEVEL)_typical.lib $(OUT)/$(LEVEL)_fast.lib
-$(OUT)/stamps/abstract: FORCE $(OUT)/8_place.odb
-	$(call stamp,abstract,flow/abstract.tcl $(OPEN_INPUTS) $(OUT)/8_place.odb $(SDC_FILE),$(OPEN_SETTINGS) FAST_LIBS TYPICAL_LIBS)
+$(OUT)/stamps/abstract: FORCE $(OUT)/final.odb
+	$(call stamp,abstract,flow/abstract.tcl $(OPEN_INPUTS) $(OUT)/final.odb $(OUT)/final.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) FAST_LIBS TYPICAL_LIBS)
 $(OUT)/$(LEVEL).lef: $(OUT)/stamps/abstract
 	$(call run,VIEW=lef $(OPENROAD) flow/abstract.tcl,abstract_lef)
 $(OUT)/$(LEVEL)_slow.lib: $(OUT)/stamps/abstract
@@ -131,11 +180,17 @@ $(OUT)/stamps/ir: FORCE $(OUT)/8_place.odb
 $(OUT)/reports/ir.txt: $(OUT)/stamps/ir
 	$(call run,$(OPENROAD) flow/ir.tcl,ir)
 
-$(OUT)/stamps/image: FORCE $(OUT)/8_place.odb
-	$(call stamp,image,flow/image.tcl scripts/palette_png $(OUT)/8_place.odb,TECH_LEF)
 # the viewer draws without a display; a palette keeps the picture to a few hundred kB
-build/$(LEVEL)_place.png: $(OUT)/stamps/image
-	$(call run,PICTURE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) $(OPENROAD) flow/image.tcl,image)
+$(OUT)/stamps/image_place: FORCE $(OUT)/8_place.odb
+	$(call stamp,image_place,flow/image.tcl scripts/palette_png $(OUT)/8_place.odb,TECH_LEF)
+build/$(LEVEL)_place.png: $(OUT)/stamps/image_place
+	$(call run,IMAGE_DB=8_place.odb PICTURE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) $(OPENROAD) flow/image.tcl,image)
+	scripts/palette_png $@
+
+$(OUT)/stamps/image_final: FORCE $(OUT)/final.odb
+	$(call stamp,image_final,flow/image.tcl scripts/palette_png $(OUT)/final.odb,TECH_LEF)
+build/$(LEVEL)_final.png: $(OUT)/stamps/image_final
+	$(call run,IMAGE_DB=final.odb PICTURE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) $(OPENROAD) flow/image.tcl,image)
 	scripts/palette_png $@
 
 # the top places the partitions from their views

@@ -9,8 +9,9 @@ switch $::env(VIEW) {
 }
 source $::env(FLOW_DIR)/setup.tcl
 
-load_stage 8_place.odb
-estimate_parasitics -placement
+load_stage final.odb
+set_propagated_clock [all_clocks]
+read_spef $out/final.spef
 
 switch $::env(VIEW) {
   lef {

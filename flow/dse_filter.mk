@@ -33,3 +33,7 @@ export PLACE_DENSITY := 0.64
 export PLACE_MAX_UTILIZATION := 75
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M6
+
+# routing: the outline is tall and every slot leaves south, so the vertical layers
+# carry most of the wire and keep their whole capacity
+export ROUTE_ADJUSTMENT := M2 0.2 M3 0 M4 0.2 M5 0 M6 0.2

@@ -43,3 +43,11 @@ export PLACE_DENSITY := 0.60
 export PLACE_MAX_UTILIZATION := 95
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
+
+# routing
+export ROUTE_ADJUSTMENT := M2-M7 0.15
+
+# clock tree: the partitions' pins stay off the builder's macro tree, whose balancing
+# against their views' insertion delay strings hundreds of delay buffers ahead of the
+# top's registers
+export CTS_HELD_MASTERS := dse_lane dse_filter

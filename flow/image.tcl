@@ -2,7 +2,7 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
   read_lef $lef
 }
-read_db $::env(OUT)/8_place.odb
+read_db $::env(OUT)/$::env(IMAGE_DB)
 
 # about 1,200 pixels along the longer side, and at most 0.25 um a pixel, because the viewer
 # leaves out cells under about a pixel

@@ -1,6 +1,7 @@
 # installed kit, unless the environment names another
 FLOW_HOME ?= /opt/orfs/flow
-export FLOW_HOME
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PYTHON_EXE
 
 # RTL shared by every level
 export COMMON_RTL := rtl/dse_pkg.sv $(sort $(wildcard rtl/common/*.sv))
@@ -49,6 +50,8 @@ export BLOCK_TYPICAL_LIBS :=
 # scan
 export SCAN_MAX_LENGTH := 1000
 export SCAN_INVERTER := INVx1_ASAP7_75t_L
+# clock-arrival bands in which chains are reordered after the tree, in ps
+export SCAN_LATENCY_BAND := 15
 
 # the specification's clock uncertainty
 export SETUP_UNCERTAINTY_PS := 28
@@ -59,3 +62,32 @@ export IR_MACRO_MW := 2.5
 export IR_SUPPLY_V := 0.7
 export IR_LIMIT_PCT := 1.0
 export IR_INPUT_ACTIVITY := 0.2
+
+# clock tree
+export MIN_CLOCK_LAYER := M4
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 20
+export CTS_CLUSTER_DIAMETER := 50
+export CTS_HELD_MASTERS :=
+export CTS_HELD_PIN := clk
+
+# repair margins after the tree, in ps
+export SETUP_MARGIN_PS := 10
+export HOLD_MARGIN_PS := 10
+
+# routing and fill
+export ROUTE_ADJUSTMENT := M2-M6 0.15
+export ROUTE_ITERATIONS := 64
+export ROUTE_SLEW_MARGIN := 25
+export ROUTE_HOLD_MARGIN_PS := 20
+# fill of every flavour, since the placer fills beside each threshold's own implant
+export FILL_CELLS := $(foreach vt,L R SL,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)) \
+  FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# stream out: the kit's layer map and cell layouts; the window macros have an abstract only
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY := fakeregfile_128x64
+export BLOCK_GDS :=

@@ -1,0 +1,119 @@
+set repair_corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+
+load_stage 11_route.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+foreach corner $repair_corners {
+  read_spef -corner $corner $out/11_route.spef
+}
+
+set timing $out/reports/eco_timing.txt
+tee -file $timing {puts "extracted, before repair"}
+tee -append -file $timing {report_worst_slack -max -digits 1}
+tee -append -file $timing {report_worst_slack -min -digits 1}
+tee -append -file $timing {report_tns -digits 1}
+tee -append -file $timing {report_check_types -max_slew -max_capacitance -max_fanout}
+
+# each net's pins and their places, to find what repair and legalization touch
+proc signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [signature $net]
+  }
+}
+
+# repair on the extracted wires; new and changed nets are estimated from global routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
+  -max_buffer_percent 30
+# only new and resized cells move while the rest stays where it was routed, and they
+# keep a site from their neighbours, whose pins the router reached with the old
+# neighbours in place and can find without access otherwise
+set held {}
+set moved {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    } else {
+      lappend moved $name
+    }
+  }
+}
+if {[llength $moved]} {
+  set_placement_padding -instances [get_cells $moved] -left 1 -right 1
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# wires of every net whose pins changed or moved are routed again
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+if {$rerouted == 0} {
+  save_stage 12_eco.odb
+  exit
+}
+global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+# the router can find a pin of an untouched net without access, and then stops; that
+# net's wires go too, and the router starts again
+for {set attempt 1} {1} {incr attempt} {
+  set route_log ""
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $out/reports/eco_drc.rpt \
+      -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]} message]} {
+    break
+  }
+  if {$attempt >= 10 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} "$route_log $message" -> inst_name pin_name]} {
+    error $message
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: routing again without the wires at [$inst getName]"
+}
+check_antennas -report_file $out/reports/eco_antennas.txt
+
+save_stage 12_eco.odb

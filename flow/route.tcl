@@ -1,0 +1,49 @@
+set repair_corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+
+load_stage 9_cts.odb
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# global route
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $out/reports/congestion.rpt
+
+# repair on global-route parasitics; moved cells are rerouted incrementally
+# extracted wires come out slower than the global-route estimate, so repair here keeps
+# wider margins than after the tree and leaves the routed database little to mend
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
+  -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_timing.rpt
+
+estimate_parasitics -global_routing
+set timing $out/reports/global_route_timing.txt
+tee -file $timing {report_worst_slack -max -digits 1}
+tee -append -file $timing {report_worst_slack -min -digits 1}
+tee -append -file $timing {report_tns -digits 1}
+tee -append -file $timing {report_checks -path_delay max -group_path_count 5 -digits 1}
+tee -append -file $timing {report_checks -path_delay min -group_path_count 5 -digits 1}
+save_stage 10_global_route.odb
+
+# detailed route; the kit has no antenna rules, so no diodes are inserted
+detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/logs/maze.log \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+check_antennas -report_file $out/reports/antennas.txt
+
+tee -variable route_log {check_placement -verbose}
+save_stage 11_route.odb
