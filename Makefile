@@ -122,16 +122,25 @@ $(OUT)/stamps/place: FORCE $(OUT)/7_global.odb
 $(OUT)/8_place.odb: $(OUT)/stamps/place
 	$(call run,$(OPENROAD) flow/place.tcl,place)
 
+# at the top, the partitions' pins and the control clock are delayed after the tree to
+# the registers' insertion delay, in a session of its own
+ifneq ($(CTS_HELD_MASTERS),)
+ALIGN_INPUTS := flow/align.tcl
+ALIGN_SETTINGS := ALIGN_BUFFER ALIGN_STEP_PS
+endif
 CTS_SETTINGS := MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_HELD_MASTERS \
-  CTS_HELD_PIN SETUP_MARGIN_PS HOLD_MARGIN_PS FAST_LIBS SCAN_LATENCY_BAND
+  CTS_HELD_PIN SETUP_MARGIN_PS HOLD_MARGIN_PS FAST_LIBS SCAN_LATENCY_BAND $(ALIGN_SETTINGS)
 ROUTE_SETTINGS := ROUTE_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SLEW_MARGIN ROUTE_HOLD_MARGIN_PS
 FINAL_SETTINGS := FILL_CELLS RCX_RULES
 GDS_SETTINGS := KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY BLOCK_GDS
 
 $(OUT)/stamps/cts: FORCE $(OUT)/8_place.odb
-	$(call stamp,cts,flow/cts.tcl flow/restitch.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/8_place.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS))
+	$(call stamp,cts,flow/cts.tcl flow/restitch.tcl $(ALIGN_INPUTS) $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/8_place.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS))
 $(OUT)/9_tree.odb: $(OUT)/stamps/cts
 	$(call run,$(OPENROAD) flow/cts.tcl,cts)
+ifneq ($(CTS_HELD_MASTERS),)
+	$(call run,$(OPENROAD) flow/align.tcl,align)
+endif
 $(OUT)/stamps/cts_repair: FORCE $(OUT)/9_tree.odb
 	$(call stamp,cts_repair,flow/cts_repair.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/9_tree.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS))
 $(OUT)/9_cts.odb: $(OUT)/stamps/cts_repair
@@ -164,8 +173,13 @@ $(OUT)/final.gds: $(OUT)/stamps/gds
 
 # partition views for the top, one corner a session
 abstract: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_slow.lib $(OUT)/$(LEVEL)_typical.lib $(OUT)/$(LEVEL)_fast.lib
-$(OUT)/stamps/abstract: FORCE $(OUT)/final.odb
-	$(call stamp,abstract,flow/abstract.tcl $(OPEN_INPUTS) $(OUT)/final.odb $(OUT)/final.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) FAST_LIBS TYPICAL_LIBS)
+$(OUT)/final.spef: $(OUT)/final.odb
+
+ABSTRACT_SOURCE ?= final
+export ABSTRACT_SOURCE
+ABSTRACT_INPUTS := $(OUT)/$(ABSTRACT_SOURCE).odb $(if $(filter final,$(ABSTRACT_SOURCE)),$(OUT)/final.spef)
+$(OUT)/stamps/abstract: FORCE $(ABSTRACT_INPUTS)
+	$(call stamp,abstract,flow/abstract.tcl $(OPEN_INPUTS) $(ABSTRACT_INPUTS) $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) FAST_LIBS TYPICAL_LIBS ABSTRACT_SOURCE)
 $(OUT)/$(LEVEL).lef: $(OUT)/stamps/abstract
 	$(call run,VIEW=lef $(OPENROAD) flow/abstract.tcl,abstract_lef)
 $(OUT)/$(LEVEL)_slow.lib: $(OUT)/stamps/abstract

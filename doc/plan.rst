@@ -297,6 +297,8 @@ Clock tree
 
 ``clk`` enters on the west edge. The top's tree runs along the strip and up the channels to each partition's clock pin. Every ``clk`` register in the engine shares one target latency, so the top's registers, both port stages included, are balanced to a partition's pin latency plus its own tree. Port registers must stay within 47 ps of their mean. The window and row-buffer macros hang on their partition's register tree, not on a tree of their own. The ``ctrl_clk`` tree is matched to the ``clk`` tree in insertion delay.
 
+The target latency is the mean clock arrival of the top's own ``clk`` registers at SS. The top's tree is built with the partitions' clock pins held off it, and each partition pin is then delayed until the partition's registers (its pin arrival plus its own tree, taken from its timing view) reach that target, and the ``ctrl_clk`` root until the control registers reach it. Delay can only be added, so a partition whose pin already arrives too late stays late. The first full pass set the target at 537 ps at SS, and the FF target is not yet stated. That pass did not meet it at the east lanes (see the run records).
+
 Sizes and margins
 -----------------
 
@@ -397,6 +399,11 @@ Late change
 -----------
 
 After sign-off a match whose offset reaches before its own block's start must write zeros instead of the window's old contents, and report through the lane's existing malformed finding. The change lands as an ECO on the routed lane database in all four instances. It moves the region start load from every page start to every block's first word, so that the zero mask covers the block, and adds at most 2% to the lane's cells with outline and pins unchanged. The frozen design's RTL and scripts stay as they are, and the ECO has its own sign-off configuration with the same limits.
+
+RTL status
+----------
+
+RTL freeze is not declared. The first full pass leaves the lane short of its clock at clock-gate enables and at the link FIFO's inputs, and a fix may need RTL (see the run records). Until freeze every RTL change still needs a reason from a report, a review or a failing test, as the change that holds ``irq`` low through a control reset took from the four-state reset simulation.
 
 Verification
 ------------

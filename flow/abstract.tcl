@@ -9,9 +9,17 @@ switch $::env(VIEW) {
 }
 source $::env(FLOW_DIR)/setup.tcl
 
-load_stage final.odb
-set_propagated_clock [all_clocks]
-read_spef $out/final.spef
+# views from the routed database by default; an earlier stage lets the top start sooner
+if {$::env(ABSTRACT_SOURCE) eq "final"} {
+  load_stage final.odb
+  set_propagated_clock [all_clocks]
+  read_spef $out/final.spef
+} else {
+  load_stage $::env(ABSTRACT_SOURCE).odb
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 switch $::env(VIEW) {
   lef {

@@ -12,8 +12,14 @@ tee -file $out/reports/cts_hold_before.txt {report_worst_slack -min -digits 1}
 tee -append -file $out/reports/cts_hold_before.txt {report_tns -min -digits 1}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
-  -max_buffer_percent 30
+# hold repair that runs out of buffers leaves its misses for the reports and sign-off
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
+    -max_buffer_percent 30} message]} {
+  puts "hold repair stopped: $message"
+  set file [open $out/reports/hold_repair_stopped.txt a]
+  puts $file "[file rootname [file tail [info script]]]: $message"
+  close $file
+}
 detailed_placement
 optimize_mirroring
 check_placement

@@ -51,3 +51,6 @@ export ROUTE_ADJUSTMENT := M2-M7 0.15
 # against their views' insertion delay strings hundreds of delay buffers ahead of the
 # top's registers
 export CTS_HELD_MASTERS := dse_lane dse_filter
+
+# stream out with the partitions' layouts
+export BLOCK_GDS := build/dse_lane/final.gds build/dse_filter/final.gds

@@ -15,11 +15,12 @@ tee -append -file $timing {report_worst_slack -min -digits 1}
 tee -append -file $timing {report_tns -digits 1}
 tee -append -file $timing {report_check_types -max_slew -max_capacitance -max_fanout}
 
-# each net's pins and their places, to find what repair and legalization touch
+# each net's pins, their cells and places, to find what repair and legalization touch
 proc signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]"
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -69,51 +70,33 @@ foreach inst $held {
 }
 check_placement
 
-# wires of every net whose pins changed or moved are routed again
+# nets whose pins, cells or places changed
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [signature $net]} {
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [signature $net]} {
+    incr rerouted
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
 }
-puts "eco: $rerouted nets to route again"
+puts "eco: $rerouted nets changed"
 if {$rerouted == 0} {
   save_stage 12_eco.odb
   exit
 }
+
+# new cells land on wires already routed over their sites, and an incremental route
+# did not clear the shorts; every signal wire goes and the router starts again from
+# the updated guides
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
-# the router can find a pin of an untouched net without access, and then stops; that
-# net's wires go too, and the router starts again
-for {set attempt 1} {1} {incr attempt} {
-  set route_log ""
-  if {![catch {tee -variable route_log [list detailed_route -output_drc $out/reports/eco_drc.rpt \
-      -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]} message]} {
-    break
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  if {$attempt >= 10 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} "$route_log $message" -> inst_name pin_name]} {
-    error $message
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error $message
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: routing again without the wires at [$inst getName]"
 }
+detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $out/reports/eco_antennas.txt
 
 save_stage 12_eco.odb

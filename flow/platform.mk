@@ -71,6 +71,9 @@ export CTS_CLUSTER_SIZE := 20
 export CTS_CLUSTER_DIAMETER := 50
 export CTS_HELD_MASTERS :=
 export CTS_HELD_PIN := clk
+# delay cells that align the partitions and the control clock, and their delay at SS
+export ALIGN_BUFFER := BUFx4_ASAP7_75t_L
+export ALIGN_STEP_PS := 18
 
 # repair margins after the tree, in ps
 export SETUP_MARGIN_PS := 10

@@ -45,9 +45,10 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
-foreach bterm [$block getBTerms] {
-  if {[string match {scan_out*} [$bterm getName]]} {
-    $bterm disconnect
+# only the chains of this level; at the top the partitions' chains pass through
+foreach {clock first_bit last_bit} $::env(SCAN_GROUPS) {
+  for {set bit $first_bit} {$bit <= $last_bit} {incr bit} {
+    [$block findBTerm "scan_out\[$bit\]"] disconnect
   }
 }
 set removed 0

@@ -25,8 +25,14 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_re
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
-  -max_buffer_percent 30
+# hold repair that runs out of buffers leaves its misses for the reports and sign-off
+if {[catch {repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
+    -max_buffer_percent 30} message]} {
+  puts "hold repair stopped: $message"
+  set file [open $out/reports/hold_repair_stopped.txt a]
+  puts $file "[file rootname [file tail [info script]]]: $message"
+  close $file
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_timing.rpt

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure below was read from the flow's reports at placement, with parasitics estimated from placement, at the SS corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainty of 28 ps setup and 8 ps hold. Hold, clock trees, routing, DRC and sign-off have not been run yet, so those columns are empty. The SRAM macros have a typical view only, so every path through them is an estimate with a 10% derate.
+Every figure below was read from the flow's reports, at the SS corner (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV and the specification's uncertainty of 28 ps setup and 8 ps hold. Placement figures use parasitics estimated from placement, and full pass 1 gives the stage at which each figure was read. DRC is the detailed router's count, and sign-off has not been run past its early and source checks. The SRAM macros have a typical view only, so every path through them is an estimate with a 10% derate.
 
 .. list-table::
    :header-rows: 1
@@ -76,5 +76,35 @@ Every figure below was read from the flow's reports at placement, with parasitic
      - not run
      - 3,600 own
      - 85.8% with partitions
+   * - full pass 1
+     - ``dse_filter``
+     - routed, ECO, GDS
+     - +14.8 global route, -52.5 extracted, +14.7 after ECO (estimated)
+     - -190.5 extracted
+     - +19.1 global route, +11.3 extracted
+     - 0
+     - 0 routed, 18 after the ECO
+     - not read
+     - 54.0% floorplan
+   * - full pass 1
+     - ``dse_lane``
+     - stopped in detailed routing
+     - -14.5 after the tree, -149.4 global route
+     - -9,532 global route
+     - +4.8 after the tree, -18.2 global route
+     - 0
+     - not routed
+     - not read
+     - 52.0% floorplan
+   * - full pass 1
+     - ``dse_top``
+     - routed against the lane's post-tree views
+     - see runs/routing.rst
+     - 
+     - hold repair stopped
+     - not read
+     - not read
+     - not read
+     - 
 
-Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
+Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the first full pass through routing (routing.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.

@@ -4,16 +4,16 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_top placed](runs/images/dse_top_place.png)
 
-**Status: not signed off.** Every level is synthesized, scan-stitched and placed at 943 ps with positive slack on estimated parasitics. Clock trees, routing, GDS and the sign-off runs have not been made yet, and the late change has not started.
+**Status: not signed off.** The flow now runs from RTL through clock trees, routing, extraction, an ECO stage, fill and stream-out (runs/routing.rst). In the first full pass the filter was routed and streamed out, the lane was stopped at detailed routing with setup and hold misses after its clock tree, and the top was routed against the lane's post-tree views. Sign-off has not yet run at any level past its early and source checks, flat timing has no figure, and RTL freeze is not declared. The late change has not started.
 
 ## Targets and results
 
-Timing figures are from placement 2 (runs/placement.rst), at SS with 5% OCV and the specification's uncertainty, on the RTL of commit 053d3e9. Paths through the macros rest on their typical-only view with a 10% derate, so they are estimates.
+Timing figures are from placement 2 (runs/placement.rst) and full pass 1 (runs/routing.rst), at SS for setup and at FF and SS for hold, with 5% OCV and the specification's uncertainty. Paths through the macros rest on their typical-only view with a 10% derate, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | WNS lane +11.9 ps, filter +27.8 ps, top +13.5 ps, TNS 0 (placement, estimated parasitics) | placement 2 |
-| hold at SS and FF | no violation | not run | |
+| core clock at SS, 0.63 V, 100 C | 943 ps | placement: lane +11.9 ps, filter +27.8 ps, top +13.5 ps. Full pass 1: filter -52.5 ps extracted after routing, +14.7 ps estimated after the ECO; lane -149.4 ps at global route | placement 2, full pass 1 |
+| hold at SS and FF | no violation | filter +11.3 ps extracted (before the ECO); lane -18.2 ps at global route, repair stopped; top hold repair ran out of buffers | full pass 1 |
 | control clock | 1,886 ps, synchronous | constrained; top `ctrl_clk` paths +240 ps at placement | placement 2 |
 | stream budgets | 330 ps in and out | in SDC; early sign-off passes | CI |
 | AXI4-Lite and `irq` budgets | 1,040 ps | in SDC; early sign-off passes | CI |
@@ -27,7 +27,12 @@ Timing figures are from placement 2 (runs/placement.rst), at SS with 5% OCV and 
 | scan chains | at most 1,000 flip-flops | longest 798 (lane), 842 (filter), 856 (top) | placement 2 |
 | planned cells | lane 20,000, filter 22,000, top 12,000 | 41,304, 17,365 (six terms), 16,949 after synthesis, without the load buffers that the flow removes | runs/synthesis.rst |
 | mutants caught | 26 of 30, 14 of 20 | top 26 and 19, lane 29 and 16, filter 28 and 19 | CI |
-| sign-off at every level | SIGNOFF PASS | not run | |
+| one target latency for every `clk` register | partition registers at the top's mean | top mean 537 ps at SS; lane 0 and 1 within 22 ps, filter +69 ps, lanes 2 and 3 +134 and +201 ps | full pass 1 |
+| sign-off at every level | SIGNOFF PASS | not run past early and source checks | |
+| flat timing across both levels | a figure | not run (no routed lane) | |
+| coverage | 90% of lines and branches | top 98.9% and 98.5%, lane 98.1% and 97.3%, filter 100% and 100% | CI |
+
+The sign-off command (`signoff`, installed on the machine) is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The project's own checks in scripts/ cover what it does not measure. The four-state reset simulation passes on the RTL. Scan shift and the layout checks have passed on the placed databases only, and flat timing has not run on a routed design.
 
 The lane is 3% over the planned 40,000 cells of its limits (inside the 1.5 times that sign-off allows), mostly because of the 32-word link FIFO that a 16-block index needs. Nothing was padded or cut. Open items stand in signoff/pending.
 
@@ -37,9 +42,10 @@ The project needs the installed tools: `signoff` (the project's sign-off), Yosys
 
 | command | result |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at every level, the lane's flow through global placement with its checks, early sign-off of every level, and the floorplan and scan check |
-| `make NAME-STAGE` | one stage of one level (`synth`, `scan`, `floorplan`, `macros`, `pins`, `pdn`, `global`, `place`, `abstract`, `ir`, `image`, `check`) |
-| `make` | every level through placement, partition views and IR analysis |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at every level, the lane's flow through global placement with its checks, early sign-off of every level, and the floorplan and scan check |
+| `make signoff` | every level to GDS and views, the sign-off command at every level (partitions first), and the project's own checks: scan shift through every chain, four-state reset simulation, layout checks and flat timing |
+| `make NAME-STAGE` | one stage of one level (`synth`, `scan`, `floorplan`, `macros`, `pins`, `pdn`, `global`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `abstract`, `ir`, `image`, `check`) |
+| `make` | every level to GDS, the partitions' views and the layout pictures |
 | `python3 model/make_cases.py` | regenerates the test cases from the reference model |
 
 Stages rerun when the content of their inputs or settings changes. `make ci` took 17 minutes from a clean checkout on 15 cores, most of it the top's mutants.
