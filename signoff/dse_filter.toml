@@ -60,3 +60,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the flow after placement"
+
+# register addresses are word aligned, and the row length less one fits five bits
+# for every legal length (4 to 32 words), so these inputs are read by nothing
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the interface ignores address bits 1 and 0: every register is a 32-bit word"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_row_len[5]"]
+reason = "the filter keeps the row length less one in five bits; for 4 to 32 words the low five bits of cfg_row_len - 1 depend only on the low five bits of cfg_row_len, and bit 5 of the difference is always 0"
