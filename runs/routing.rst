@@ -61,7 +61,7 @@ The kit has no antenna rules, so no diodes are inserted and check_antennas repor
 Extraction and the ECO stage
 ----------------------------
 
-Extracted wires come out slower than the global-route estimate. The filter went from +14.8 ps setup at global route to -52.5 ps extracted (eco_timing.txt), on an enable path from ``slot_ready`` to a lane's slot gate whose buffer drove 30 fF with a 209 ps slew. The ECO stage repairs on the extracted wires. Routing again only the nets whose pins, cells or places changed did not converge: new cells land on wires already routed over their sites, and the router stayed at 54 to 249 shorts after 20 passes. Its first version also missed resized cells, whose pin shapes change in place. The stage now keeps the updated global-route guides and routes every signal net again. The route stage repairs with wider margins (25% on slew and capacitance, 20 ps on hold) to leave the ECO little to do.
+Extracted wires come out slower than the global-route estimate. The filter went from +14.8 ps setup at global route to -52.5 ps extracted (eco_timing.txt), on an enable path from ``slot_ready`` to a lane's slot gate whose buffer drove 30 fF with a 209 ps slew. The ECO stage repairs on the extracted wires. Routing again only the nets whose pins, cells or places changed did not converge: new cells land on wires already routed over their sites, and the router stayed at 54 to 249 shorts after 20 passes. Its first version also missed resized cells, whose pin shapes change in place. The stage now keeps the updated global-route guides and routes every signal net again, which took the filter to 0 violations in 42 minutes. Its estimate of +14.7 ps did not survive the new wires: sign-off read -86.3 ps on the same enable path (runs/signoff.rst). The route stage repairs with wider margins (25% on slew and capacitance, 20 ps on hold) to leave the ECO little to do.
 
 Top clock tree
 --------------
@@ -112,7 +112,7 @@ The top's tree is built with the partitions' clock pins held off it, since the b
      -
      - 551.1 mean
 
-Delay can only be added, so the east lanes, whose pins lie up to 394 ps down the port's buffered wire, stay 134 to 201 ps late. The top's own registers spread from about 440 to 640 ps at SS. Both need a clock trunk of its own to the partitions and a shallower top tree, which this pass does not have; hold repair after the tree then ran out of buffers (RSZ-0060 after 7,293 hold buffers), and the stage now records that in reports/hold_repair_stopped.txt and goes on.
+Delay can only be added, so the east lanes, whose pins lie up to 394 ps down the port's buffered wire, stay 134 to 201 ps late. The top's own registers spread from about 440 to 640 ps at SS. Both need a clock trunk of its own to the partitions and a shallower top tree, which this pass does not have; hold repair after the tree then ran out of buffers (RSZ-0060), and the stage now records that in reports/hold_repair_stopped.txt and goes on. Before repair the top read -171.5 ps of hold (cts_hold_before.txt), and after 7,315 hold buffers it stood at -9.0 ps hold and -33.9 ps setup (cts_timing.txt). Its global routing had not finished after 50 minutes and was stopped, so the top has no routed database in this pass.
 
 The lane
 --------
@@ -122,4 +122,4 @@ After its tree the lane missed setup by 14.5 ps on estimated wires, at the parse
 What was not done
 -----------------
 
-The lane was not routed, so it has no GDS or routed views, and the top, routed against the lane's post-tree views, could not be streamed out. No level has had a whole sign-off run, flat timing has no figure, and the project's scan shift and layout checks have run on the placed databases only. Each is listed in signoff/pending.
+The lane was not routed, so it has no GDS or routed views. The top was built through its clock tree against the lane's post-tree views, and its global routing was stopped unfinished. No level has had a whole sign-off run, flat timing has no figure, and the project's scan shift and layout checks have run on the placed databases only. Each is listed in signoff/pending.

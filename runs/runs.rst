@@ -79,12 +79,12 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
    * - full pass 1
      - ``dse_filter``
      - routed, ECO, GDS
-     - +14.8 global route, -52.5 extracted, +14.7 after ECO (estimated)
-     - -190.5 extracted
-     - +19.1 global route, +11.3 extracted
+     - +14.8 global route, -52.5 extracted before the ECO, -86.3 at sign-off
+     - -190.5 extracted before the ECO
+     - +19.1 global route, +10.0 at sign-off
      - 0
-     - 0 routed, 18 after the ECO
-     - not read
+     - 0 after the ECO; sign-off drc passed
+     - 3,758
      - 54.0% floorplan
    * - full pass 1
      - ``dse_lane``
@@ -98,13 +98,13 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 52.0% floorplan
    * - full pass 1
      - ``dse_top``
-     - routed against the lane's post-tree views
-     - see runs/routing.rst
-     - 
-     - hold repair stopped
+     - clock tree, against the lane's post-tree views; global routing stopped unfinished
+     - -33.9 after the tree
+     - -239.8 after the tree
+     - -171.5 before repair, -9.0 after 7,315 buffers
+     - not read
+     - not routed
      - not read
      - not read
-     - not read
-     - 
 
 Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the first full pass through routing (routing.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.

@@ -23,9 +23,9 @@ Filter, full pass 1
      - the flow inserts no port buffers yet, and the tree builder skips a gate's single-sink net; listed in signoff/pending
    * - record
      - runs/signoff.csv had no row for the filter
-     - recorded by a second run with ``--record``
+     - written by a second run, ``signoff run signoff/dse_filter.toml --record``, which gave the same figures and verdict (its structure check started before the allow entries were added)
 
-Figures of that run (report.json): 26,409 cells after synthesis, die 8,144 um2, cell area 3,758 um2, wire 223,870 um, power 42.2 mW, setup slack -86.3 ps, hold slack +10.0 ps over 21,774 timed endpoints.
+runs/signoff.csv is that run's output and is committed as written. Figures of both runs (report.json): 26,409 cells after synthesis, die 8,144 um2, cell area 3,758 um2, wire 223,870 um, power 42.2 mW, setup slack -86.3 ps, hold slack +10.0 ps over 21,774 timed endpoints.
 
 The project's scan shift simulation passed on the filter's final netlist: six chains of 842 and 840 flops, 942 shift cycles (``scripts/scan_shift dse_filter``).
 

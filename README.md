@@ -4,7 +4,7 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_top placed](runs/images/dse_top_place.png)
 
-**Status: not signed off.** The flow now runs from RTL through clock trees, routing, extraction, an ECO stage, fill and stream-out (runs/routing.rst). In the first full pass the filter was routed and streamed out, the lane was stopped at detailed routing with setup and hold misses after its clock tree, and the top was routed against the lane's post-tree views. Sign-off has not yet run at any level past its early and source checks, flat timing has no figure, and RTL freeze is not declared. The late change has not started.
+**Status: not signed off.** The flow now runs from RTL through clock trees, routing, extraction, an ECO stage, fill and stream-out (runs/routing.rst). In the first full pass the filter was routed and streamed out, the lane was stopped at detailed routing with setup and hold misses after its clock tree, and the top was built through its clock tree against the lane's post-tree views, with its global routing stopped unfinished. The filter's first sign-off run failed on setup (-86.3 ps), clock-gate slew and port buffers, with 24 checks passed, DRC and LVS among them (runs/signoff.rst). The lane and the top have had no whole run, flat timing has no figure, and RTL freeze is not declared. The late change has not started.
 
 ## Targets and results
 
@@ -12,8 +12,8 @@ Timing figures are from placement 2 (runs/placement.rst) and full pass 1 (runs/r
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | placement: lane +11.9 ps, filter +27.8 ps, top +13.5 ps. Full pass 1: filter -52.5 ps extracted after routing, +14.7 ps estimated after the ECO; lane -149.4 ps at global route | placement 2, full pass 1 |
-| hold at SS and FF | no violation | filter +11.3 ps extracted (before the ECO); lane -18.2 ps at global route, repair stopped; top hold repair ran out of buffers | full pass 1 |
+| core clock at SS, 0.63 V, 100 C | 943 ps | placement: lane +11.9 ps, filter +27.8 ps, top +13.5 ps. Full pass 1: filter -86.3 ps at sign-off; lane -149.4 ps at global route | placement 2, full pass 1 |
+| hold at SS and FF | no violation | filter +10.0 ps at sign-off; lane -18.2 ps at global route, repair stopped; top -9.0 ps after the tree, where hold repair ran out of buffers | full pass 1 |
 | control clock | 1,886 ps, synchronous | constrained; top `ctrl_clk` paths +240 ps at placement | placement 2 |
 | stream budgets | 330 ps in and out | in SDC; early sign-off passes | CI |
 | AXI4-Lite and `irq` budgets | 1,040 ps | in SDC; early sign-off passes | CI |
@@ -24,11 +24,11 @@ Timing figures are from placement 2 (runs/placement.rst) and full pass 1 (runs/r
 | channels between partitions | at most 12 um | 10.8 um | placement 2 |
 | SLVT share | at most 35% of cells | 11 cells or fewer per level | placement 2 |
 | static IR drop | 1% per partition, 2% at the top | lane 0.476% VDD, 0.464% VSS; filter 0.514%, 0.453%; top not run | placement 2 |
-| scan chains | at most 1,000 flip-flops | longest 798 (lane), 842 (filter), 856 (top) | placement 2 |
+| scan chains | at most 1,000 flip-flops, every chain shifts | longest 798 (lane), 842 (filter), 856 (top); shift simulation passes on the filter's final netlist and on the placed netlists of every level | placement 2, full pass 1 |
 | planned cells | lane 20,000, filter 22,000, top 12,000 | 41,304, 17,365 (six terms), 16,949 after synthesis, without the load buffers that the flow removes | runs/synthesis.rst |
 | mutants caught | 26 of 30, 14 of 20 | top 26 and 19, lane 29 and 16, filter 28 and 19 | CI |
 | one target latency for every `clk` register | partition registers at the top's mean | top mean 537 ps at SS; lane 0 and 1 within 22 ps, filter +69 ps, lanes 2 and 3 +134 and +201 ps | full pass 1 |
-| sign-off at every level | SIGNOFF PASS | not run past early and source checks | |
+| sign-off at every level | SIGNOFF PASS | filter SIGNOFF FAIL (slack, electrical, structure, record; structure since mended, record since written); lane and top not run | full pass 1 |
 | flat timing across both levels | a figure | not run (no routed lane) | |
 | coverage | 90% of lines and branches | top 98.9% and 98.5%, lane 98.1% and 97.3%, filter 100% and 100% | CI |
 
