@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 LEVELS := dse_lane dse_filter dse_top
 PARTITIONS := dse_lane dse_filter
-STAGES := synth scan floorplan macros pins pdn global place cts route eco final gds abstract ir image check
+STAGES := synth scan floorplan macros pins pdn global place cts grt route eco final gds abstract ir image check
 
 RTL_ROOT ?= rtl
 SDC_DIR ?= constraints
@@ -49,7 +49,7 @@ OPEN_SETTINGS := TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS DONT_USE_CELLS THREADS
 FLOORPLAN_SETTINGS := FLOORPLAN_MODE CORE_UTILIZATION CORE_HEIGHT CORE_MARGIN STRIP_HEIGHT PARTITION_CHANNEL
 MACRO_SETTINGS := MACRO_ARRANGEMENT MACRO_HALO MACRO_PIN_CHANNEL MACRO_PAIR_GAP MACRO_EAST_SPACE MACRO_BAND_GAP TAP_DISTANCE TAP_CELL
 PIN_SETTINGS := PIN_ARRANGEMENT PIN_LAYER_HOR PIN_LAYER_VER PIN_EDGE_SPACE PIN_ORDER_FILE
-PLACE_SETTINGS := PLACE_DENSITY PLACE_MAX_UTILIZATION SCAN_GROUPS SCAN_MAX_LENGTH SCAN_INVERTER SDC_FILE \
+PLACE_SETTINGS := PLACE_DENSITY PLACE_MAX_UTILIZATION PORT_BUFFERS PORT_BUFFER SCAN_GROUPS SCAN_MAX_LENGTH SCAN_INVERTER SDC_FILE \
   SETUP_UNCERTAINTY_PS HOLD_UNCERTAINTY_PS
 
 # a stage reruns when the content of its inputs or the value of its settings changes
@@ -72,6 +72,7 @@ pdn: $(OUT)/6_pdn.odb
 global: $(OUT)/7_global.odb
 place: $(OUT)/8_place.odb
 cts: $(OUT)/9_cts.odb
+grt: $(OUT)/10_global_route.odb
 route: $(OUT)/11_route.odb
 eco: $(OUT)/12_eco.odb
 final: $(OUT)/final.odb
@@ -129,8 +130,8 @@ ALIGN_INPUTS := flow/align.tcl
 ALIGN_SETTINGS := ALIGN_BUFFER ALIGN_STEP_PS PARTITION_CLOCK_BUFFER CTS_MACRO_CLUSTERING
 endif
 CTS_SETTINGS := MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_HELD_MASTERS \
-  CTS_HELD_PIN GATE_CLUSTER_SIZE GATE_MASTER GATE_MACRO_MASTER SETUP_MARGIN_PS HOLD_MARGIN_PS FAST_LIBS SCAN_LATENCY_BAND SCAN_PORT_BUFFER $(ALIGN_SETTINGS)
-ROUTE_SETTINGS := ROUTE_ADJUSTMENT ROUTE_SHADOW_LAYER ROUTE_ITERATIONS ROUTE_SLEW_MARGIN ROUTE_HOLD_MARGIN_PS
+  CTS_HELD_PIN GATE_CLUSTER_SIZE GATE_CLUSTER_SPAN GATE_MASTER GATE_MACRO_MASTER SETUP_MARGIN_PS HOLD_MARGIN_PS FAST_LIBS SCAN_LATENCY_BAND SCAN_PORT_BUFFER $(ALIGN_SETTINGS)
+ROUTE_SETTINGS := ROUTE_ADJUSTMENT ROUTE_SHADOW_LAYER ROUTE_ITERATIONS ROUTE_SLEW_MARGIN ROUTE_HOLD_MARGIN_PS ROUTE_HOLD_REPAIR LEAF_ALIGN LEAF_ALIGN_MAX_BUFFERS
 FINAL_SETTINGS := FILL_CELLS RCX_RULES
 GDS_SETTINGS := KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY BLOCK_GDS
 
@@ -146,10 +147,15 @@ $(OUT)/stamps/cts_repair: FORCE $(OUT)/9_tree.odb
 $(OUT)/9_cts.odb: $(OUT)/stamps/cts_repair
 	$(call run,$(OPENROAD) flow/cts_repair.tcl,cts_repair)
 
-$(OUT)/stamps/route: FORCE $(OUT)/9_cts.odb
-	$(call stamp,route,flow/route.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/9_cts.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS))
+$(OUT)/stamps/grt: FORCE $(OUT)/9_cts.odb
+	$(call stamp,grt,flow/global_route.tcl flow/leaf_align.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/9_cts.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS))
+$(OUT)/10_global_route.odb: $(OUT)/stamps/grt
+	$(call run,$(OPENROAD) flow/global_route.tcl,grt)
+
+$(OUT)/stamps/route: FORCE $(OUT)/10_global_route.odb
+	$(call stamp,route,flow/detail_route.tcl $(OPEN_INPUTS) $(OUT)/10_global_route.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS)
 $(OUT)/11_route.odb: $(OUT)/stamps/route
-	$(call run,$(OPENROAD) flow/route.tcl,route)
+	$(call run,$(OPENROAD) flow/detail_route.tcl,route)
 
 $(OUT)/stamps/extract: FORCE $(OUT)/11_route.odb
 	$(call stamp,extract,flow/extract.tcl $(OPEN_INPUTS) $(OUT)/11_route.odb,$(OPEN_SETTINGS) RCX_RULES)
@@ -157,7 +163,7 @@ $(OUT)/11_route.spef: $(OUT)/stamps/extract
 	$(call run,$(OPENROAD) flow/extract.tcl,extract)
 
 $(OUT)/stamps/eco: FORCE $(OUT)/11_route.odb $(OUT)/11_route.spef
-	$(call stamp,eco,flow/eco.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/11_route.odb $(OUT)/11_route.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS))
+	$(call stamp,eco,flow/eco.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/11_route.odb $(OUT)/11_route.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS)
 $(OUT)/12_eco.odb: $(OUT)/stamps/eco
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 

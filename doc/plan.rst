@@ -297,7 +297,7 @@ Clock tree
 
 ``clk`` enters on the west edge. Every ``clk`` register in the engine shares one target latency, so the top's registers, both port stages included, are balanced to a partition's pin latency plus its own tree. Port registers must stay within 47 ps of their mean. The window and row-buffer macros are clocked through their wrappers' gates, which the builder balances with the other gates of their partition. The ``ctrl_clk`` tree is matched to the ``clk`` tree in insertion delay.
 
-The tree builder clocks each clock gate ahead of its registers by the delay of the gate and of the subtree below it, and that lead is lost from the gate's enable path. A gate that drives 150 registers through buffers leads them by about 200 ps. Before the tree is built, the flow therefore splits every gate into clones that each drive at most 16 nearby registers, with the original's enable and test enable, so that the lead falls to one gate and two buffer levels (about 130 ps in a partition). The gate of an SRAM wrapper drives only its macro's clock pin. It is placed at that pin and sized up, so that the pin sees a short wire and meets the clock slew limit.
+The tree builder clocks each clock gate ahead of its registers by the delay of the gate and of the subtree below it, and that lead is lost from the gate's enable path. A gate that drives 150 registers through buffers leads them by about 200 ps. Before the tree is built, the flow therefore splits every gate into clones that each drive at most 16 nearby registers lying within 20 um of each other in each direction, with the original's enable and test enable, so that the lead falls to one gate and two buffer levels (about 130 ps in a partition). The gate of an SRAM wrapper drives only its macro's clock pin. It is placed at that pin and sized up, so that the pin sees a short wire and meets the clock slew limit.
 
 The top's own tree hangs from one root buffer at the port. The partitions' clock pins are held off it while it is built, because the builder would otherwise balance them against their views' insertion delay with long chains of delay buffers. Each partition pin then gets a strong driver just outside its edge, and the port's wire to those drivers is buffered along its length. The target latency is the latest of three arrivals at SS: the mean arrival at the top's own ``clk`` registers, each partition's pin arrival plus its own tree (from its timing view), and the mean arrival at the ``ctrl_clk`` registers. Every other sink is then delayed to the target: the top's tree at its root buffer, a partition at its driver and ``ctrl_clk`` at its port. The FF target is not stated separately; the hold checks at FF cover the difference.
 

@@ -41,3 +41,7 @@ export ROUTE_ADJUSTMENT := M2 0.2 M3 0 M4 0.2 M5 0 M6 0.2
 # hold repair on global-route wires with the platform's 20 ps margin added 3,783 buffers, and
 # detailed routing then converged slowly on M3; the ECO stage repairs hold on extracted wires
 export ROUTE_HOLD_MARGIN_PS := 5
+
+# ports: the 466 south pins lie within 29 um, so a port gets a buffer only where its net
+# meets logic (full pass 2 buffered all 817 and detailed routing stalled on M3 there)
+export PORT_BUFFERS := needed

@@ -52,6 +52,12 @@ export MAX_ROUTING_LAYER := M7
 export ROUTE_ADJUSTMENT := M2-M6 0.15 M7 0
 # M8 carries no signal: it only keeps the global router's M7 open over the partitions
 export ROUTE_SHADOW_LAYER := M8
+# the top's clock leaves spread from 631 to 1,010 ps at SS on global-route wires (full
+# pass 3), since branches that the builder balanced on straight lines detour through the
+# strip around the filter; hold misses of up to 380 ps are skew, which hold buffers do
+# not mend in the time of a stage (full pass 2 stopped in it), so the top skips hold
+# repair until its tree is built along the strip
+export ROUTE_HOLD_REPAIR := 0
 
 # clock tree: the partitions' pins stay off the builder's macro tree, whose balancing
 # against their views' insertion delay strings hundreds of delay buffers ahead of the

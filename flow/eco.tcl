@@ -38,10 +38,8 @@ foreach net [$block getNets] {
   }
 }
 
-# the top's layers as in the route stage
-set route_limits {}
+# the top's layers as in the global route stage
 if {$::env(ROUTE_SHADOW_LAYER) ne ""} {
-  set route_limits [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_SHADOW_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(ROUTE_SHADOW_LAYER)
   foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
@@ -56,9 +54,13 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
-  -max_buffer_percent 30
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) -repair_tns 100
+if {$::env(ROUTE_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
+    -max_buffer_percent 30
+} else {
+  puts "hold repair skipped (ROUTE_HOLD_REPAIR = 0)"
+}
 # only new and resized cells move while the rest stays where it was routed, and they
 # keep a site from their neighbours, whose pins the router reached with the old
 # neighbours in place and can find without access otherwise
@@ -111,8 +113,9 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
-  {*}$route_limits
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $out/reports/eco_antennas.txt
 
 save_stage 12_eco.odb

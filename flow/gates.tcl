@@ -1,12 +1,15 @@
 # the tree builder clocks every gate ahead of its registers by the gate's own subtree, so a
 # gate that drives a few hundred flops through buffers sees its enable about 200 ps early.
 # Each gate is split into clones of at most GATE_CLUSTER_SIZE nearby registers, which keeps
-# that lead to one gate and one leaf buffer.
+# that lead to one gate and one leaf buffer. A clone's registers also lie within
+# GATE_CLUSTER_SPAN um in each direction: sixteen link FIFO entry flops spread over 47 um
+# gave 146 ps of clock slew on one leaf at typical, against the 60 ps limit.
 
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster $::env(GATE_MASTER)]
 set macro_gate_master [[ord::get_db] findMaster $::env(GATE_MACRO_MASTER)]
 set cluster_size $::env(GATE_CLUSTER_SIZE)
+set cluster_span [expr {round($::env(GATE_CLUSTER_SPAN) * [$block getDbUnitsPerMicron])}]
 
 proc sink_location {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -14,8 +17,8 @@ proc sink_location {iterm} {
 }
 
 # recursive halves across the wider spread, so clusters stay compact
-proc split_sinks {sinks size} {
-  if {[llength $sinks] <= $size} {
+proc split_sinks {sinks size span} {
+  if {[llength $sinks] <= 1} {
     return [list $sinks]
   }
   set xs {}
@@ -26,11 +29,16 @@ proc split_sinks {sinks size} {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
+  set x_spread [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set y_spread [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= $size && $x_spread <= $span && $y_spread <= $span} {
+    return [list $sinks]
+  }
   set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_sinks [lrange $sorted $half end] $size]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_sinks [lrange $sorted $half end] $size $span]]
 }
 
 set gates {}
@@ -75,7 +83,7 @@ foreach gate $gates {
   }
 
   $gate swapMaster $gate_master
-  set clusters [split_sinks $sinks $cluster_size]
+  set clusters [split_sinks $sinks $cluster_size $cluster_span]
   set clk_net [[$gate findITerm CLK] getNet]
   set enable_net [[$gate findITerm ENA] getNet]
   set test_net [[$gate findITerm SE] getNet]

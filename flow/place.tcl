@@ -23,8 +23,55 @@ foreach {tie port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
 # gets its tree, which the shift mode needs
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-# a buffer at every port, so that a port's load and slew are the buffer's alone
-buffer_ports -inputs -outputs -max_utilization $::env(PLACE_MAX_UTILIZATION)
+# a buffer at every port, so that a port's load and slew are the buffer's alone. With
+# PORT_BUFFERS = needed, only ports whose net meets logic get one; a port that meets
+# only registers, or one buffer, keeps its net. The filter's 466 south pins lie within
+# 29 um, and a buffer on each of its 817 ports kept detailed routing at over 60
+# violations on M3 there (full pass 2).
+proc port_register {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {[string match DFF* $master] || [string match SDF* $master]}]
+}
+proc port_has_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm $iterms {
+    if {![port_register $iterm]} {
+      return 0
+    }
+  }
+  return [expr {[llength $iterms] > 0}]
+}
+if {$::env(PORT_BUFFERS) eq "all"} {
+  buffer_ports -inputs -outputs -max_utilization $::env(PLACE_MAX_UTILIZATION)
+} else {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_property $source full_name]
+    }
+  }
+  set port_buffer_count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [port_has_buffer $bterm]} {
+      continue
+    }
+    set name [$bterm getName]
+    if {[lsearch -exact $clock_ports $name] >= 0} {
+      continue
+    }
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name port_buffer_$port_buffer_count -net_name port_buffer_net_$port_buffer_count
+    incr port_buffer_count
+  }
+  puts "ports: $port_buffer_count buffers added where a port's net met logic"
+}
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 

@@ -51,6 +51,9 @@ export BLOCK_TYPICAL_LIBS :=
 export SCAN_MAX_LENGTH := 1000
 export SCAN_INVERTER := INVx1_ASAP7_75t_L
 export SCAN_PORT_BUFFER := BUFx2_ASAP7_75t_L
+# port buffers at placement: all (every port) or needed (ports whose net meets logic)
+export PORT_BUFFERS := all
+export PORT_BUFFER := BUFx2_ASAP7_75t_L
 # clock-arrival bands in which chains are reordered after the tree, in ps
 export SCAN_LATENCY_BAND := 15
 
@@ -78,6 +81,8 @@ export CTS_HELD_PIN := clk
 export PARTITION_CLOCK_BUFFER := BUFx16f_ASAP7_75t_L
 # clock gates are split into clones of at most this many registers
 export GATE_CLUSTER_SIZE := 16
+# and span at most this many um in each direction
+export GATE_CLUSTER_SPAN := 20
 export GATE_MASTER := ICGx2_ASAP7_75t_L
 export GATE_MACRO_MASTER := ICGx4_ASAP7_75t_L
 # delay cells that align the partitions and the control clock, and their delay at SS
@@ -87,6 +92,11 @@ export ALIGN_STEP_PS := 18
 # repair margins after the tree, in ps
 export SETUP_MARGIN_PS := 10
 export HOLD_MARGIN_PS := 10
+# and on extracted wires in the ECO stage, whose full reroute moves slack (lane, full
+# pass 2: +10.3 ps of setup and +10.0 ps of hold after repair came out at -8.7 and -0.5
+# once rerouted, and sign-off read -14.2 and -1.2)
+export ECO_SETUP_MARGIN_PS := 30
+export ECO_HOLD_MARGIN_PS := 20
 
 # routing and fill
 export ROUTE_ADJUSTMENT := M2-M6 0.15
@@ -95,6 +105,11 @@ export ROUTE_SHADOW_LAYER :=
 export ROUTE_ITERATIONS := 64
 export ROUTE_SLEW_MARGIN := 25
 export ROUTE_HOLD_MARGIN_PS := 20
+# hold repair in the route and ECO stages
+export ROUTE_HOLD_REPAIR := 1
+# clock leaves aligned on global-route wires (flow/leaf_align.tcl), at most this many buffers
+export LEAF_ALIGN := 0
+export LEAF_ALIGN_MAX_BUFFERS := 4000
 # fill of every flavour, since the placer fills beside each threshold's own implant
 export FILL_CELLS := $(foreach vt,L R SL,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)) \
   FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -14,15 +14,26 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
 # the global router takes the top routing layer as unreachable above a partition whose
 # obstruction reaches the layer below, so top-level wires would cross partitions on
 # blocked layers. One more layer, with no capacity, keeps the top layer open there.
-set route_limits {}
 if {$::env(ROUTE_SHADOW_LAYER) ne ""} {
-  set route_limits [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_SHADOW_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(ROUTE_SHADOW_LAYER)
   set_global_routing_layer_adjustment $::env(ROUTE_SHADOW_LAYER) 1.0
 }
 pin_access
 global_route -congestion_report_file $out/reports/congestion.rpt
+
+# at the top, clock leaves are aligned on the routed wires before any repair
+# (buffers inserted during an incremental global route crash the legalizer, so the whole
+# design is routed again)
+if {$::env(LEAF_ALIGN)} {
+  estimate_parasitics -global_routing
+  source $::env(FLOW_DIR)/leaf_align.tcl
+  leaf_align $out/reports/leaf_align.txt
+  detailed_placement -max_displacement {500 500}
+  global_route -congestion_report_file $out/reports/congestion_leaf_align.rpt
+  estimate_parasitics -global_routing
+  leaf_align_check $out/reports/leaf_align.txt
+}
 
 # repair on global-route parasitics; moved cells are rerouted incrementally
 # extracted wires come out slower than the global-route estimate, so repair here keeps
@@ -36,7 +47,9 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_re
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) -repair_tns 100
 # hold repair that runs out of buffers leaves its misses for the reports and sign-off
-if {[catch {repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
+if {!$::env(ROUTE_HOLD_REPAIR)} {
+  puts "hold repair skipped (ROUTE_HOLD_REPAIR = 0)"
+} elseif {[catch {repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
     -max_buffer_percent 30} message]} {
   puts "hold repair stopped: $message"
   set file [open $out/reports/hold_repair_stopped.txt a]
@@ -56,11 +69,3 @@ tee -append -file $timing {report_checks -path_delay max -group_path_count 5 -di
 tee -append -file $timing {report_checks -path_delay min -group_path_count 5 -digits 1}
 save_stage 10_global_route.odb
 
-# detailed route; the kit has no antenna rules, so no diodes are inserted
-detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/logs/maze.log \
-  {*}$route_limits \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-check_antennas -report_file $out/reports/antennas.txt
-
-tee -variable route_log {check_placement -verbose}
-save_stage 11_route.odb
