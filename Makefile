@@ -167,10 +167,22 @@ $(OUT)/stamps/eco: FORCE $(OUT)/11_route.odb $(OUT)/11_route.spef
 $(OUT)/12_eco.odb: $(OUT)/stamps/eco
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 
-$(OUT)/stamps/final: FORCE $(OUT)/12_eco.odb
-	$(call stamp,final,flow/final.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/12_eco.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(FINAL_SETTINGS))
+# a second ECO round, where a level asks for it, on the first round's extracted wires
+$(OUT)/stamps/extract2: FORCE $(OUT)/12_eco.odb
+	$(call stamp,extract2,flow/extract.tcl $(OPEN_INPUTS) $(OUT)/12_eco.odb,$(OPEN_SETTINGS) RCX_RULES)
+$(OUT)/12_eco.spef: $(OUT)/stamps/extract2
+	$(call run,EXTRACT_INPUT=12_eco $(OPENROAD) flow/extract.tcl,extract2)
+
+$(OUT)/stamps/eco2: FORCE $(OUT)/12_eco.odb $(OUT)/12_eco.spef
+	$(call stamp,eco2,flow/eco.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/12_eco.odb $(OUT)/12_eco.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS)
+$(OUT)/13_eco2.odb: $(OUT)/stamps/eco2
+	$(call run,ECO_INPUT=12_eco ECO_OUTPUT=13_eco2 ECO_NAME=eco2 $(OPENROAD) flow/eco.tcl,eco2)
+
+ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),13_eco2,12_eco)
+$(OUT)/stamps/final: FORCE $(OUT)/$(ECO_LAST).odb
+	$(call stamp,final,flow/final.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/$(ECO_LAST).odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(FINAL_SETTINGS))
 $(OUT)/final.odb: $(OUT)/stamps/final
-	$(call run,$(OPENROAD) flow/final.tcl,final)
+	$(call run,FINAL_INPUT=$(ECO_LAST) $(OPENROAD) flow/final.tcl,final)
 
 $(OUT)/stamps/gds: FORCE $(OUT)/final.odb
 	$(call stamp,gds,flow/gds.py $(OUT)/final.def $(BLOCK_LEFS) $(BLOCK_GDS),$(OPEN_SETTINGS) $(GDS_SETTINGS))

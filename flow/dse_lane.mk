@@ -39,3 +39,7 @@ export MAX_ROUTING_LAYER := M6
 # hour on thousands of link FIFO entries within 20 ps; the ECO stage repairs hold on
 # extracted wires, so this stage keeps a small margin
 export ROUTE_HOLD_MARGIN_PS := 5
+
+# two ECO rounds: after one round the lane missed setup by 14 ps and hold by 1 ps at
+# sign-off, on wires that the round's full reroute had changed (full pass 2)
+export ECO_ROUNDS := 2

@@ -1,14 +1,18 @@
 set repair_corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
 
-load_stage 11_route.odb
+# a round reads a routed database and its extraction; the second round reads the first's
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "11_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "12_eco"}]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+load_stage $eco_input.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 foreach corner $repair_corners {
-  read_spef -corner $corner $out/11_route.spef
+  read_spef -corner $corner $out/$eco_input.spef
 }
 
-set timing $out/reports/eco_timing.txt
+set timing $out/reports/${eco_name}_timing.txt
 tee -file $timing {puts "extracted, before repair"}
 tee -append -file $timing {report_worst_slack -max -digits 1}
 tee -append -file $timing {report_worst_slack -min -digits 1}
@@ -100,14 +104,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets changed"
 if {$rerouted == 0} {
-  save_stage 12_eco.odb
+  save_stage $eco_output.odb
   exit
 }
 
 # new cells land on wires already routed over their sites, and an incremental route
 # did not clear the shorts; every signal wire goes and the router starts again from
 # the updated guides
-global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $out/reports/congestion_$eco_name.rpt
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -115,7 +119,7 @@ foreach net [$block getNets] {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-check_antennas -report_file $out/reports/eco_antennas.txt
+detailed_route -output_drc $out/reports/${eco_name}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+check_antennas -report_file $out/reports/${eco_name}_antennas.txt
 
-save_stage 12_eco.odb
+save_stage $eco_output.odb

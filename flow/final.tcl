@@ -1,7 +1,7 @@
 set repair_corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
 
-load_stage 12_eco.odb
+load_stage [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "12_eco"}].odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -97,6 +97,8 @@ export HOLD_MARGIN_PS := 10
 # once rerouted, and sign-off read -14.2 and -1.2)
 export ECO_SETUP_MARGIN_PS := 30
 export ECO_HOLD_MARGIN_PS := 20
+# ECO rounds on extracted wires before fill (1 or 2)
+export ECO_ROUNDS := 1
 
 # routing and fill
 export ROUTE_ADJUSTMENT := M2-M6 0.15
