@@ -36,7 +36,8 @@ if {[llength $held_pins]} {
   # the top's own tree hangs on one buffer at the port, which alignment can delay as a whole
   set port_net [lindex $held_pins 0 1]
   set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PARTITION_CLOCK_BUFFER)] top_clock_root]
-  set root_net [odb::dbNet_create $block top_clock_root]
+  # the net's name differs from the buffer's, since a netlist keeps both in one namespace
+  set root_net [odb::dbNet_create $block top_clock_root_net]
   $root_net setSigType CLOCK
   set port_box [[lindex [$port_net getBTerms] 0] getBBox]
   foreach iterm [$port_net getITerms] {

@@ -45,3 +45,7 @@ export ROUTE_HOLD_MARGIN_PS := 5
 # ports: the 466 south pins lie within 29 um, so a port gets a buffer only where its net
 # meets logic (full pass 2 buffered all 817 and detailed routing stalled on M3 there)
 export PORT_BUFFERS := needed
+
+# ECO hold margin: 20 ps found 6,331 endpoints and added 5,982 hold buffers in the lane's
+# ECO stage (full pass 3), all of them rerouted; the filter keeps the 10 ps of full pass 2
+export ECO_HOLD_MARGIN_PS := 10

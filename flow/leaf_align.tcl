@@ -134,7 +134,7 @@ proc leaf_align {report_file} {
     set feed $source
     for {set i 0} {$i < $needed} {incr i} {
       set buffer [odb::dbInst_create $block $buffer_master leaf_delay_${index}_$i]
-      set net [odb::dbNet_create $block leaf_delay_${index}_$i]
+      set net [odb::dbNet_create $block leaf_delay_net_${index}_$i]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $net

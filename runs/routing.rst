@@ -267,3 +267,40 @@ Global routing of the top did not finish in full pass 1. With its congestion ite
      - 4,878
 
 Detailed routing from the first row's guides (four threads, twelve iterations allowed) ended its first iteration with 139,804 violations, mostly shorts on M2 to M6, and was stopped. The flow now uses the last row's settings, with M7 at its full capacity since it carries only top wires over the partitions. Keeping the top's cells out of the channels beside the filter by placement blockages left 2,982 cells outside rows at the placement check, so that change was taken out again.
+
+Full pass 3
+===========
+
+This pass takes every level from the clock tree to GDS again with the changes below. The lane and the filter are built from their committed settings. The top was built against the views that the lane and the filter had before this pass (the lane's of full pass 2, the filter's of full pass 1), copied aside so that the partitions could be rebuilt beside it; its pins and outlines are the same in both. Figures are at SS for setup and at SS and FF for hold, and name the report under build/NAME/reports/ that gave them.
+
+Clock gate clones
+-----------------
+
+A clone now takes at most 16 registers that also lie within 20 um of each other in each direction (``GATE_CLUSTER_SPAN``). In full pass 2 one clone in the lane drove sixteen link FIFO entry flops spread over 47 um, and sign-off read 146 ps of clock slew at three of them at TT against 60 ps. The lane now has 773 clones (576 before), the filter 212 (157) and the top 539 (402). The tree stage also repairs ``scan_en`` after the tree in every level, so the clones' test enables get their buffers before routing.
+
+Route stages
+------------
+
+The route stage is split in two: global routing with its repairs (``grt``, 10_global_route.odb) and detailed routing from that database (``route``). Detailed routing of the top stopped at once in full pass 3, because the router refuses its ``-bottom_routing_layer`` and ``-top_routing_layer`` flags (DRT-0509) that held the top off its shadow layer; it now takes the level's own layers from ``set_routing_layers``. An edit to the combined stage's script while the lane's stage was running broke that run after its detailed routing, and the split let the lane restart from its saved global route instead of from the tree.
+
+Filter ports
+------------
+
+The filter's 466 south pins lie within 29 um of its 39.7 um width, on M3 and M5. With a buffer at every one of its 817 ports, its detailed routing stalled at 66 violations on M3 after twenty iterations and was stopped. The filter now buffers a port only where its net meets logic (``PORT_BUFFERS = needed``): a port that meets only registers, or a single buffer, keeps its net, as in full pass 1, whose sign-off found 22 ports meeting logic without a buffer. That gave 401 port buffers.
+
+Filter routing
+--------------
+
+With 401 port buffers the filter's tree stage stood at +16.7 ps setup and +8.2 ps hold (2,856 hold buffers), and global routing with its repairs at +13.3 ps and +6.2 ps (global_route_timing.txt). Detailed routing fell to 56 violations after 24 iterations and to 10 after 43, all on M3 (7 metal spacing, 3 shorts), while the 44th iteration ran for over 25 minutes. It was stopped, since its ECO stage and sign-off could not finish within the session; the filter has no database of full pass 3 past global routing, and its sign-off figures still stand from full pass 1. The filter's global routing gives M3 its full capacity (``M3 0`` in its adjustment, which full pass 1 needed for no overflow), and halving the port buffers did not clear the M3 markers. Where they sit was not read, because the router writes its report only at its end.
+
+Top clock leaves on routed wires
+--------------------------------
+
+After the tree the top stood at +8.3 ps setup and +7.0 ps hold on placement estimates, with every sink within 15 ps of its 614 ps target (clock_alignment.txt, cts_timing.txt). On global-route wires it read -122.1 ps setup and -181.1 ps hold (global_route_timing.txt), and a probe on the tree database measured the mean arrival at each of its 1,097 clock leaves (a cell that drives register clock pins, or a partition's pin driver with the partition's own tree) from 631 ps to 1,010 ps at SS. The builder balances the tree on straight wires, but no top layer crosses the filter east to west, so a branch that crosses it runs down to the strip and back up once routed. A hold repair of that skew found 7,004 endpoints at up to -295 ps in full pass 2, and its first iteration had not ended at the session's stop.
+
+A second attempt delayed each early leaf to the latest one on global-route wires (flow/leaf_align.tcl, ``LEAF_ALIGN``). It reached its limit of 6,000 delay buffers ahead of 474 leaves, and after global routing again the leaves spread from 712 ps to 1,199 ps, with -381.9 ps of hold and -497.4 ps of setup (a probe, not a flow run). It is off. The next attempt is to build the top's tree from a trunk along the strip, with a tap on each side of the filter, so that the builder's straight wires are the routed ones; it has not been tried. Until then the top's global route and ECO stages skip hold repair (``ROUTE_HOLD_REPAIR = 0``), so that routing finishes and sign-off reads the misses.
+
+Top routing
+-----------
+
+Global routing of the top ended with no overflow with the 40.5 um strip and M8 as a shadow layer. Setup repair there took the top from -338.4 ps to -121.8 ps (690 cells resized, 129 buffers, 31 endpoints left), and the worst paths are the core reset from its last stage at the strip to lane 3's pin and scan inputs to lane 3, both across the die. Detailed routing from those guides took 60 minutes on four threads, from 19,321 violations after the first iteration to none.

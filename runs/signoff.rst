@@ -61,3 +61,68 @@ Filter and top, full pass 2
 ---------------------------
 
 The filter's pass 2 database was still in detailed routing when this record was written, so it has had no run since full pass 1. The top has no routed database (runs/routing.rst).
+
+Top, full pass 3
+----------------
+
+The top's final database and GDS of full pass 3 were judged against the partition views that it was built with (the lane's of full pass 2, the filter's of full pass 1, copied aside because the partitions were being rebuilt). The run used a copy of signoff/dse_top.toml that names those copies, with ``--only`` placement, macros, grid, routing, antenna, parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, structure and crossings, so its verdict is partial and it ended in SIGNOFF FAIL. Drc, lvs, power, ir, equiv, rtl, gatesim and the project checks were not run on the top.
+
+Placement, macros, grid, corners, exceptions, constrained and sdc passed; antenna had nothing to judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - finding
+     - next step
+   * - structure, crossings
+     - Yosys could not read the final netlist: the tree stage named the top's root clock buffer and its net both ``top_clock_root``, and a netlist keeps both in one namespace
+     - the net is now ``top_clock_root_net`` (flow/cts.tcl); needs the top's tree stage again
+   * - parasitics
+     - the same net has no parasitics at any corner
+     - as above
+   * - routing
+     - two metal spacing markers, on M4 and M6, between top wires and ``u_lane0``'s obstruction at x 190.8 um, y 90.2 and 101.8 um; the ECO stage's detailed routing ended with 2
+     - an ECO round, or a keep-out beside the lane's east edge
+   * - slack
+     - setup -247.6 ps at SS, ``scan_in[46]`` to ``u_lane3/scan_in[10]``, 101 of 15,694 endpoints; hold -177.6 ps at SS (248 endpoints) and -174.9 ps at FF (1,022 endpoints); pulse width -29.0 ps at ``reg_wdata[24]_reg``
+     - the top's tree along the strip (runs/routing.rst, full pass 3), then hold repair; repeaters on the nets that cross the die to lane 3
+   * - clocks
+     - port skew 107 ps on ``clk`` (62 of 575 port registers) and 161 ps on ``ctrl_clk`` at SS, against 47 ps and 94 ps; clock slew up to 552 ps at TT on ``ctrl_clk`` registers, 83 pins
+     - as for slack
+   * - electrical
+     - slew up to 691 ps against 320 ps, 94 to 116 pins a corner, at a long wire's buffer and at ``scan_en`` of register-bus flops
+     - repair of those nets on the routed wires
+
+Figures (report.json): die 1.1095e5 um2, top cell area 5,036 um2, wire 482,730 um, 32,194 timed endpoints.
+
+The project's scan shift simulation could not compile the top's final netlist (``scripts/scan_shift dse_top``: Icarus reports ``top_clock_root`` declared twice, the same name clash), so the top's chains have not been shifted on its final netlist.
+
+Flat timing, full pass 3
+------------------------
+
+``scripts/flat_timing`` read the top's final netlist and SPEF of full pass 3 with the lane's final netlist of full pass 2 (one SPEF read with ``-path`` for each of the four lanes) and the filter's of full pass 1, the netlists that the top's views came from (copied aside, ``-build`` pointing at the copies), against constraints/dse_top_func.sdc at SS and FF: 275,722 instances. It ended in FAIL (build/signoff/flat_p3a/report.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - FF
+   * - setup WNS, TNS
+     - -498.2 ps, -115,735 ps
+     - -219.0 ps, -764 ps (reported, not judged)
+   * - hold WNS, TNS
+     - -177.6 ps, -7,956 ps
+     - -174.9 ps, -32,071 ps
+   * - mean ``clk`` latency: top, lanes, filter, against the mean of all ``clk`` registers
+     - top +52.3 ps (limit 47), lanes -28.3 to +4.5 ps, filter +41.7 ps; target 601.7 ps
+     - top +26.1 ps, lanes -46.8 to +23.9 ps, filter +31.9 ps; target 396.5 ps
+   * - port registers from their mean
+     - 62.9 ps (limit 47)
+     - 52.6 ps
+   * - SPEF read
+     - 63 warnings, all on ``top_clock_root``
+     - the same
+
+The worst setup paths across a boundary are scan inputs to lane 3's link FIFO, -296 ps to -498 ps, and the core reset's last stage to lane 2's parser, about -190 ps. The worst hold paths across a boundary are the filter's slot outputs into the top's output skid buffer, down to -92.4 ps, and lane 3's ``lnk_ready`` into its link's end slot, -62.6 ps.
