@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure below was read from the flow's reports, at the SS corner (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV and the specification's uncertainty of 28 ps setup and 8 ps hold. Placement figures use parasitics estimated from placement, and full pass 1 gives the stage at which each figure was read. DRC is the detailed router's count, and sign-off has not been run past its early and source checks. The SRAM macros have a typical view only, so every path through them is an estimate with a 10% derate.
+Every figure below was read from the flow's reports, at the SS corner (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV and the specification's uncertainty of 28 ps setup and 8 ps hold. Placement figures use parasitics estimated from placement, and full pass 1 gives the stage at which each figure was read. DRC is the detailed router's count; sign-off runs are in signoff.rst. The SRAM macros have a typical view only, so every path through them is an estimate with a 10% derate.
 
 .. list-table::
    :header-rows: 1
@@ -136,5 +136,25 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - not routed
      - not read
      - not read
+   * - full pass 3
+     - ``dse_filter``
+     - detailed routing, stopped at 10 violations
+     - +16.7 after the tree, +13.3 global route
+     - 0
+     - +8.2 after the tree, +6.2 global route
+     - 0
+     - 10 on M3 after 43 iterations
+     - not read
+     - 54.0% floorplan
+   * - full pass 3
+     - ``dse_top``
+     - routed, ECO, GDS, partial sign-off, flat timing
+     - +8.3 after the tree, -121.8 global route, -158.3 extracted before the ECO, -221.7 final, -247.6 at sign-off, -498.2 flat
+     - -4,547.5 final
+     - +7.0 after the tree, -181.1 global route, -177.6 final and at sign-off (no hold repair)
+     - 0
+     - 0 after routing, 2 after the ECO
+     - 5,036 own
+     - not read
 
-Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the first and second full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
+Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the three full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
