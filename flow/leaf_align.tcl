@@ -156,6 +156,6 @@ proc leaf_align {report_file} {
 proc leaf_align_check {report_file} {
   lassign [leaf_align_spread [leaf_align_arrivals]] earliest latest
   set report [open $report_file a]
-  puts $report [format "after alignment, before rerouting the new nets: earliest %.1f ps, latest %.1f ps" $earliest $latest]
+  puts $report [format "after alignment and global routing again: earliest %.1f ps, latest %.1f ps" $earliest $latest]
   close $report
 }

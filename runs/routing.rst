@@ -288,6 +288,13 @@ Filter ports
 
 The filter's 466 south pins lie within 29 um of its 39.7 um width, on M3 and M5. With a buffer at every one of its 817 ports, its detailed routing stalled at 66 violations on M3 after twenty iterations and was stopped. The filter now buffers a port only where its net meets logic (``PORT_BUFFERS = needed``): a port that meets only registers, or a single buffer, keeps its net, as in full pass 1, whose sign-off found 22 ports meeting logic without a buffer. That gave 401 port buffers.
 
+Lane routing
+------------
+
+After the tree the lane stood at -6.9 ps setup and +7.9 ps hold with 1,610 hold buffers (cts_timing.txt). At global route, setup repair took it from -111.5 ps, at a link FIFO clone's enable, to +10.1 ps (563 cells resized, 118 buffers, 20 clones) and hold repair added 46 buffers, but once the moved nets were routed again the stage ended at -107.6 ps setup and -34.1 ps hold (global_route_timing.txt), against +7.2 ps and +5.2 ps in full pass 2. The worst path is the one of full pass 2, ``u_link_fifo.read_index`` through the parser's word select to its slot words, now with 53 ps of clock skew against it and a buffer and an ``OA222`` gate of about 145 ps each. Which of this pass's changes cost the 115 ps (more clones, ``scan_en`` buffered before routing) has not been measured. Detailed routing went from 48,335 violations after the first iteration to none, in 125 minutes on cores shared with the filter and the top.
+
+Extraction then read -131.4 ps setup and -37.9 ps hold (eco_timing.txt). The ECO stage, with its new margins of 30 ps and 20 ps, repaired setup to +26.5 ps on its estimate (454 cells resized, 5 buffers, 8 clones) and found 6,331 endpoints within 20 ps of hold, for which it added 5,982 hold buffers (4.0% of the area). That changed 12,637 nets, all of which it routed again: 63,006 violations after the first iteration, 24,789 after the third.
+
 Filter routing
 --------------
 
