@@ -311,3 +311,12 @@ Top routing
 -----------
 
 Global routing of the top ended with no overflow with the 40.5 um strip and M8 as a shadow layer. Setup repair there took the top from -338.4 ps to -121.8 ps (690 cells resized, 129 buffers, 31 endpoints left), and the worst paths are the core reset from its last stage at the strip to lane 3's pin and scan inputs to lane 3, both across the die. Detailed routing from those guides took 60 minutes on four threads, from 19,321 violations after the first iteration to none.
+
+What was not done in full pass 3
+--------------------------------
+
+- The lane's ECO stage was still in detailed routing when this was written (10,650 violations after the fifth iteration), so the lane has no final database of this pass and its sign-off record stays full pass 2's. Its second ECO round (``ECO_ROUNDS = 2``) has not run.
+- The filter has no routed database of full passes 2 or 3.
+- The top was built against the lane's full pass 2 and the filter's full pass 1 views, not against views of this pass, and its tree stage has to run again for the netlist name fix.
+- At global route the lane read +10.1 ps of setup at the end of repair and -107.6 ps once the changed nets had been routed again. Repair reads a net that it changes from placement estimates until the incremental route ends, which is the likely cause but was not measured; a second repair after the incremental route is the next change to try.
+- ``make signoff`` has not run end to end, and the top's drc, lvs, power, ir, equiv, rtl and gatesim checks have not passed.
