@@ -6,7 +6,7 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds, fill and stream-out (runs/routing.rst). Every level has now been routed: in full pass 3 the top was routed to GDS for the first time (no global-route overflow, detailed routing clean, 2 markers after its ECO stage), and its partial sign-off run and the first flat timing across both levels failed on timing: the top's clock leaves spread from 631 to 1,010 ps on routed wires, because the tree builder balances branches on straight wires that detour around the filter once routed (runs/signoff.rst). The lane's full pass 3 is described in runs/routing.rst and runs/signoff.rst; in full pass 2 its sign-off run failed on slack (-14.2 ps setup, -1.2 ps hold), clock-gate test-enable slew and clock slew at three flops, with 24 checks passed. The filter's full pass 3 detailed routing stalled at 10 M3 violations and was stopped, so its sign-off figures stand from full pass 1. RTL freeze is declared (doc/plan.rst). The late change has not started.
+**Status: not signed off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds, fill and stream-out (runs/routing.rst). Every level has now been routed: in full pass 3 the top was routed to GDS for the first time (no global-route overflow, detailed routing clean, 2 markers after its ECO stage), and its partial sign-off run and the first flat timing across both levels failed on timing: the top's clock leaves spread from 631 to 1,010 ps on routed wires, because the tree builder balances branches on straight wires that detour around the filter once routed (runs/signoff.rst). The lane's full pass 3 was still in its ECO stage's detailed routing when this was written, after extraction had read -131.4 ps setup and -37.9 ps hold (runs/routing.rst); in full pass 2 its sign-off run failed on slack (-14.2 ps setup, -1.2 ps hold), clock-gate test-enable slew and clock slew at three flops, with 24 checks passed. The filter's full pass 3 detailed routing stalled at 10 M3 violations and was stopped, so its sign-off figures stand from full pass 1. RTL freeze is declared (doc/plan.rst). The late change has not started.
 
 ## Targets and results
 
