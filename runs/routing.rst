@@ -319,4 +319,4 @@ What was not done in full pass 3
 - The filter has no routed database of full passes 2 or 3.
 - The top was built against the lane's full pass 2 and the filter's full pass 1 views, not against views of this pass, and its tree stage has to run again for the netlist name fix.
 - At global route the lane read +10.1 ps of setup at the end of repair and -107.6 ps once the changed nets had been routed again. Repair reads a net that it changes from placement estimates until the incremental route ends, which is the likely cause but was not measured; a second repair after the incremental route is the next change to try.
-- ``make signoff`` has not run end to end, and the top's drc, lvs, power, ir, equiv, rtl and gatesim checks have not passed.
+- ``make signoff`` has not run end to end, and the top's drc, power, ir, equiv, rtl and gatesim checks have not passed (lvs passed in a partial run).

@@ -65,7 +65,7 @@ The filter's pass 2 database was still in detailed routing when this record was 
 Top, full pass 3
 ----------------
 
-The top's final database and GDS of full pass 3 were judged against the partition views that it was built with (the lane's of full pass 2, the filter's of full pass 1, copied aside because the partitions were being rebuilt). The run used a copy of signoff/dse_top.toml that names those copies, with ``--only`` placement, macros, grid, routing, antenna, parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, structure and crossings, so its verdict is partial and it ended in SIGNOFF FAIL. Drc, lvs, power, ir, equiv, rtl, gatesim and the project checks were not run on the top.
+The top's final database and GDS of full pass 3 were judged against the partition views that it was built with (the lane's of full pass 2, the filter's of full pass 1, copied aside because the partitions were being rebuilt). The run used a copy of signoff/dse_top.toml that names those copies, with ``--only`` placement, macros, grid, routing, antenna, parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, structure and crossings, so its verdict is partial and it ended in SIGNOFF FAIL. A second partial run with ``--only drc,lvs`` on the same copy passed lvs (7 of 7 items, 926 s; the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins, and the partitions were not checked inside). Its drc had not ended when this was written. Power, ir, equiv, rtl, gatesim and the project checks were not run on the top.
 
 Placement, macros, grid, corners, exceptions, constrained and sdc passed; antenna had nothing to judge.
 

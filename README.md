@@ -30,7 +30,7 @@ Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 3 
 | planned cells | lane 20,000, filter 22,000, top 12,000 | 41,304, 17,365 (six terms), 16,949 after synthesis, without the load buffers that the flow removes | runs/synthesis.rst |
 | mutants caught | 26 of 30, 14 of 20 | top 26 and 19, lane 29 and 16, filter 28 and 19 | CI |
 | one target latency for every `clk` register | partition registers at the top's mean | after the tree every sink within 15 ps of the target on placement estimates; flat timing on the final layouts: top registers +52.3 ps from the mean of all `clk` registers at SS (limit 47), partitions within 47 ps; port registers up to 62.9 ps from their mean | full pass 3 |
-| sign-off at every level | SIGNOFF PASS | lane SIGNOFF FAIL (slack, clocks, electrical, record) in full pass 2; filter SIGNOFF FAIL in full pass 1; top SIGNOFF FAIL in a partial run (slack, clocks, electrical, routing, structure, crossings, parasitics) | full passes 1 to 3 |
+| sign-off at every level | SIGNOFF PASS | lane SIGNOFF FAIL (slack, clocks, electrical, record) in full pass 2; filter SIGNOFF FAIL in full pass 1; top SIGNOFF FAIL in a partial run (slack, clocks, electrical, routing, structure, crossings, parasitics; lvs passed) | full passes 1 to 3 |
 | flat timing across both levels | a figure | FAIL: setup -498.2 ps, hold -177.6 ps at SS; hold -174.9 ps at FF (top of full pass 3 with the lane's pass 2 and the filter's pass 1 netlists) | full pass 3 |
 | coverage | 90% of lines and branches | top 98.9% and 98.5%, lane 98.1% and 97.3%, filter 100% and 100% | CI |
 
