@@ -79,10 +79,10 @@ if {$::env(CTS_SIDES_MASTER) ne ""} {
       set middle [expr {([$box xMin] + [$box xMax]) / 2}]
     }
   }
-  proc side_arrival {side middle} {
+  proc side_arrival {clock side middle} {
     set sum 0.0
     set count 0
-    foreach pin [all_registers -clock_pins -clock clk] {
+    foreach pin [all_registers -clock_pins -clock $clock] {
       set inst [[sta::sta_to_db_pin $pin] getInst]
       if {[[$inst getMaster] isBlock]} {
         continue
@@ -93,22 +93,28 @@ if {$::env(CTS_SIDES_MASTER) ne ""} {
         incr count
       }
     }
-    return [expr {$sum / $count}]
+    return [expr {$count ? $sum / $count : -1.0}]
   }
-  set west [side_arrival west $middle]
-  set east [side_arrival east $middle]
-  set early [expr {$west < $east ? "west" : "east"}]
-  set late [expr {$west < $east ? $east : $west}]
-  set added 0
-  while {[side_arrival $early $middle] < $late - $::env(ALIGN_STEP_PS) / 2.0 && $added < 20} {
-    insert_buffer -buffer_cell $::env(ALIGN_BUFFER) -load_pins [get_pins clock_$early/A] -location [location_of clock_$early] \
-      -buffer_name clock_${early}_delay_$added -net_name clock_${early}_delay
-    estimate_parasitics -placement
-    incr added
+  foreach clock $::env(CTS_SIDES_CLOCKS) {
+    set west [side_arrival $clock west $middle]
+    set east [side_arrival $clock east $middle]
+    if {$west < 0 || $east < 0} {
+      continue
+    }
+    set early [expr {$west < $east ? "west" : "east"}]
+    set late [expr {$west < $east ? $east : $west}]
+    set added 0
+    while {[side_arrival $clock $early $middle] < $late - $::env(ALIGN_STEP_PS) / 2.0 && $added < 20} {
+      insert_buffer -buffer_cell $::env(ALIGN_BUFFER) -load_pins [get_pins ${clock}_$early/A] \
+        -location [location_of ${clock}_$early] \
+        -buffer_name ${clock}_${early}_delay_$added -net_name ${clock}_${early}_delay
+      estimate_parasitics -placement
+      incr added
+    }
+    puts $report [format "sides      %s west %.1f ps, east %.1f ps mean; %s %.1f ps after %d delay buffers" \
+      $clock $west $east $early [side_arrival $clock $early $middle] $added]
   }
-  puts $report [format "sides      west %.1f ps, east %.1f ps mean; %s %.1f ps after %d delay buffers" \
-    $west $east $early [side_arrival $early $middle] $added]
-  set target [expr {max($target, [mean_arrival clk])}]
+  set target [expr {max($target, [mean_arrival clk], [mean_arrival ctrl_clk])}]
 }
 
 # the top's own tree, as a whole, at its root buffer

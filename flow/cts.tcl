@@ -28,7 +28,8 @@ source $::env(FLOW_DIR)/gates.tcl
 # the filter stands across the full height, so a branch that the builder balances
 # across it detours through the strip. The sinks west and east of it hang on a buffer
 # of their own, and the builder makes a tree below each; alignment then delays the
-# earlier side.
+# earlier side. The buffer away from the port stands in the strip below the filter's
+# edge, since the wire to it can only cross there.
 if {$::env(CTS_SIDES_MASTER) ne ""} {
   set divider ""
   foreach inst [$block getInsts] {
@@ -37,36 +38,49 @@ if {$::env(CTS_SIDES_MASTER) ne ""} {
     }
   }
   set middle [expr {([[$divider getBBox] xMin] + [[$divider getBBox] xMax]) / 2}]
-  set port_net [[$block findBTerm clk] getNet]
+  set strip_y [expr {[[$divider getBBox] yMin] - 4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
   set side_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
-  foreach side {west east} {
-    set side_sinks($side) {}
-  }
-  foreach iterm [$port_net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+  foreach clock $::env(CTS_SIDES_CLOCKS) {
+    set port [$block findBTerm $clock]
+    set port_net [$port getNet]
+    set port_side [expr {[[$port getBBox] xMin] < $middle ? "west" : "east"}]
+    foreach side {west east} {
+      set side_sinks($side) {}
     }
-    set side [expr {[lindex [sink_location $iterm] 0] < $middle ? "west" : "east"}]
-    lappend side_sinks($side) $iterm
-  }
-  foreach side {west east} {
-    set buffer [odb::dbInst_create $block $side_master clock_$side]
-    set side_net [odb::dbNet_create $block clock_${side}_net]
-    $side_net setSigType CLOCK
-    set x 0
-    set y 0
-    foreach iterm $side_sinks($side) {
-      lassign [sink_location $iterm] sink_x sink_y
-      incr x $sink_x
-      incr y $sink_y
-      $iterm disconnect
-      $iterm connect $side_net
+    foreach iterm [$port_net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set side [expr {[lindex [sink_location $iterm] 0] < $middle ? "west" : "east"}]
+      lappend side_sinks($side) $iterm
     }
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $side_net
-    $buffer setLocation [expr {$x / [llength $side_sinks($side)]}] [expr {$y / [llength $side_sinks($side)]}]
-    $buffer setPlacementStatus PLACED
-    puts "clock sides: $side has [llength $side_sinks($side)] sinks"
+    foreach side {west east} {
+      if {[llength $side_sinks($side)] == 0} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $side_master ${clock}_$side]
+      set side_net [odb::dbNet_create $block ${clock}_${side}_net]
+      $side_net setSigType CLOCK
+      set x 0
+      set y 0
+      foreach iterm $side_sinks($side) {
+        lassign [sink_location $iterm] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+        $iterm disconnect
+        $iterm connect $side_net
+      }
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $side_net
+      set x [expr {$x / [llength $side_sinks($side)]}]
+      set y [expr {$y / [llength $side_sinks($side)]}]
+      if {$side ne $port_side} {
+        set y [expr {min($y, $strip_y)}]
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts "clock sides: $clock $side has [llength $side_sinks($side)] sinks"
+    }
   }
   detailed_placement
 }

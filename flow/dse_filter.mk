@@ -29,7 +29,11 @@ export PDN_ARRANGEMENT := partition
 export SCAN_GROUPS := clk 0 5
 
 # placement
-export PLACE_DENSITY := 0.64
+# detailed routing of full passes 2 to 4 stalled on M3 in the term evaluation's field selects
+# beside the lower row buffers (1,024 markers after six iterations, all within x 8 to 26 um,
+# y 60 to 72 um): the placer spreads by congestion and to a lower density there
+export PLACE_DENSITY := 0.60
+export PLACE_ROUTABILITY := 1
 export PLACE_MAX_UTILIZATION := 75
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M6

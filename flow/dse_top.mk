@@ -4,6 +4,8 @@ export BLACKBOX_MODULES := dse_lane dse_filter
 export BLACKBOX_FILES_dse_lane := $(sort $(wildcard $(RTL_ROOT)/lane/*.sv))
 export BLACKBOX_FILES_dse_filter := $(sort $(wildcard $(RTL_ROOT)/filter/*.sv))
 export CLOCK_PERIOD_PS := 943
+# the reset copies for the partitions and the top's own logic
+export SYNTH_KEEP_REGISTERS := core_rst_n lane_rst_n filter_rst_n
 
 # partition views from their placed databases
 export LANE_MASTER := dse_lane
@@ -47,6 +49,9 @@ export PLACE_MAX_UTILIZATION := 95
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 
+# scan_en's sinks east of the filter are fed from a buffer in the strip beside it
+export SIDES_NETS := scan_en
+
 # repair after placement and after the tree: a scan input to lane 3 crossed 400 um with
 # 369 ps on its last wire after repair at global route (full pass 3), since the tool's own
 # wire limit let one buffer drive from the strip to the lane's pin in the channel. Global
@@ -73,6 +78,9 @@ export CTS_HELD_MASTERS := dse_lane dse_filter
 # wires (full pass 3). Each side of the filter gets a tree of its own, which at placement
 # took the spread from 567-749 to 559-664 ps.
 export CTS_SIDES_MASTER := dse_filter
+# ctrl_clk too: its registers east of the filter were 127.5 ps late on a branch that crossed
+# it through the strip (full pass 4)
+export CTS_SIDES_CLOCKS := clk ctrl_clk
 # the gates' clones are the top's macro sinks: the builder's default clusters four of them
 # across the whole die, so they are clustered like registers
 export CTS_MACRO_CLUSTERING := -macro_clustering_size 16 -macro_clustering_max_diameter 50

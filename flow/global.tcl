@@ -62,7 +62,15 @@ foreach net {VDD VSS} {
   }
 }
 
-global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -timing_driven
+if {$::env(PLACE_ROUTABILITY)} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+} else {
+  global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -timing_driven
+}
 
 source $::env(FLOW_DIR)/stitch.tcl
 

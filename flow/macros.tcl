@@ -103,10 +103,19 @@ foreach inst [$block getInsts] {
   set margin_x [expr {round($halo_x * $dbu)}]
   set margin_y [expr {round($halo_y * $dbu)}]
   odb::dbBox_create $inst $margin_x $margin_y $margin_x $margin_y
-  # global placement ignores halos, so a blockage covers each one too
+  # global placement ignores halos, so a blockage covers each one too. It takes in every row
+  # that the halo touches: the detailed placer filled a row that the halo missed by 12 nm, and
+  # the grid, which leaves the halo bare, gave that row no rails (45.7% static drop at the top,
+  # full pass 4).
   set box [$inst getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
-    [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]
+  set row_origin [[lindex [$block getRows] 0] getBBox]
+  set row_origin [$row_origin yMin]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set low [expr {[$box yMin] - $margin_y}]
+  set high [expr {[$box yMax] + $margin_y}]
+  set low [expr {$row_origin + (($low - $row_origin) / $row_height) * $row_height}]
+  set high [expr {$row_origin + (($high - $row_origin + $row_height - 1) / $row_height) * $row_height}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $margin_x}] $low [expr {[$box xMax] + $margin_x}] $high
 }
 
 tapcell \

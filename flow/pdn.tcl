@@ -37,12 +37,14 @@ if {$::env(PDN_ARRANGEMENT) eq "partition"} {
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
-  # the deck wants wider cut spacing than pdngen's default arrays above M6
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.078}
+  # the deck wants wider cut spacing than pdngen's default arrays above M6, and M6 and M7
+  # no wider than 640 nm across their direction: a full-width array under a 1.6 um strap
+  # left M6 and M7 pads as wide as the strap, and V8 at 78 nm broke its 57 nm spacing
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.114} -max_rows 4
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
   define_pdn_grid -name partitions -macro -cells [list $::env(LANE_MASTER) $::env(FILTER_MASTER)] -grid_over_boundary
-  add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.078}
+  add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 }
 
 pdngen

@@ -21,8 +21,51 @@ foreach {tie port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
 
 # repair leaves nets under case analysis alone, so scan_en is freed for repair_design and
 # gets its tree, which the shift mode needs
-estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+
+# the filter stands across the full height, and a net reaches its far side only through the
+# strip, which the placement estimate does not see: scan_en ran 200 um round it to
+# register-bus flops east of the filter, with 750 ps of slew (full pass 4). The sinks
+# beyond the filter hang on a buffer in the strip just past its edge, and repair then
+# buffers each side.
+if {$::env(CTS_SIDES_MASTER) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(CTS_SIDES_MASTER)} {
+      set divider [$inst getBBox]
+    }
+  }
+  set middle [expr {([$divider xMin] + [$divider xMax]) / 2}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach name $::env(SIDES_NETS) {
+    set port [$block findBTerm $name]
+    set net [$port getNet]
+    set port_west [expr {[[$port getBBox] xMin] < $middle}]
+    set far {}
+    foreach iterm [$net getITerms] {
+      set west [expr {[lindex [[$iterm getInst] getLocation] 0] < $middle}]
+      if {[$iterm isInputSignal] && $west != $port_west} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] ${name}_far]
+    set far_net [odb::dbNet_create $block ${name}_far_net]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    set x [expr {$port_west ? [$divider xMax] + 4 * $row_height : [$divider xMin] - 4 * $row_height}]
+    $buffer setLocation $x [expr {[$divider yMin] - 4 * $row_height}]
+    $buffer setPlacementStatus PLACED
+    puts "sides: $name has [llength $far] sinks beyond $::env(CTS_SIDES_MASTER)"
+  }
+}
+estimate_parasitics -placement
+
 # a buffer at every port, so that a port's load and slew are the buffer's alone. With
 # PORT_BUFFERS = needed, only ports whose net meets logic get one; a port that meets
 # only registers, or one buffer, keeps its net. The filter's 466 south pins lie within

@@ -47,6 +47,7 @@ export BLOCK_SLOW_LIBS :=
 export BLOCK_FAST_LIBS :=
 export BLOCK_TYPICAL_LIBS :=
 # and none of the top's own settings, which its make exports to the partitions' makes
+export SYNTH_KEEP_REGISTERS :=
 export BLACKBOX_FILES_dse_lane :=
 export BLACKBOX_FILES_dse_filter :=
 export STRIP_HEIGHT :=
@@ -86,6 +87,11 @@ export CTS_HELD_MASTERS :=
 export CTS_HELD_PIN := clk
 # a block whose west and east sinks get trees of their own (none in a partition)
 export CTS_SIDES_MASTER :=
+export CTS_SIDES_CLOCKS := clk
+# nets whose sinks beyond the block get a buffer of their own at placement
+export SIDES_NETS :=
+# global placement also spreads cells where the global router finds congestion
+export PLACE_ROUTABILITY := 0
 # drives a held partition pin from just outside its edge, and roots the top's own tree
 export PARTITION_CLOCK_BUFFER := BUFx16f_ASAP7_75t_L
 # clock gates are split into clones of at most this many registers

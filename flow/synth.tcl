@@ -18,6 +18,11 @@ foreach module $::env(BLACKBOX_MODULES) {
 read_slang {*}$::env(RTL_FILES) --top $top --ignore-assertions
 hierarchy -check -top $top
 
+# registers that the RTL copies on purpose, which opt_merge would fold into one
+foreach name $::env(SYNTH_KEEP_REGISTERS) {
+  setattr -set keep 1 w:$name %ci1:+\[Q\] t:* %i
+}
+
 synth -top $top -flatten -noabc
 opt_clean -purge
 

@@ -47,6 +47,8 @@ module dse_top
   logic port_rst_n;
   logic core_rst_delay_n;
   logic core_rst_n;
+  logic [NUM_LANES-1:0] lane_rst_n;
+  logic filter_rst_n;
   logic ctrl_sync_n;
 
   dse_reset_sync u_core_reset_sync (
@@ -66,6 +68,19 @@ module dse_top
   always_ff @(posedge clk) begin
     core_rst_delay_n <= port_rst_n;
     core_rst_n <= core_rst_delay_n;
+  end
+
+  // each partition takes its reset from a copy of core_rst_n of its own, which placement puts
+  // beside the partition's pin: from a single register across the die the reset missed the
+  // lane's input budget by 64 ps. Synthesis keeps the copies apart (SYNTH_KEEP_REGISTERS).
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane_reset
+    always_ff @(posedge clk) begin
+      lane_rst_n[lane] <= core_rst_delay_n;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    filter_rst_n <= core_rst_delay_n;
   end
 
   // engine registers
@@ -322,7 +337,7 @@ module dse_top
 
   dse_lane u_lane0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(lane_rst_n[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[0*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out(scan_out[0*LANE_CHAINS +: LANE_CHAINS]),
@@ -346,7 +361,7 @@ module dse_top
 
   dse_lane u_lane1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(lane_rst_n[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[1*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out(scan_out[1*LANE_CHAINS +: LANE_CHAINS]),
@@ -370,7 +385,7 @@ module dse_top
 
   dse_lane u_lane2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(lane_rst_n[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[2*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out(scan_out[2*LANE_CHAINS +: LANE_CHAINS]),
@@ -394,7 +409,7 @@ module dse_top
 
   dse_lane u_lane3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(lane_rst_n[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[3*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out(scan_out[3*LANE_CHAINS +: LANE_CHAINS]),
@@ -433,7 +448,7 @@ module dse_top
 
   dse_filter u_filter (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(filter_rst_n),
     .scan_en(scan_en),
     .scan_in(scan_in[FILTER_SCAN_LSB +: FILTER_CHAINS]),
     .scan_out(scan_out[FILTER_SCAN_LSB +: FILTER_CHAINS]),
