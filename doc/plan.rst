@@ -63,7 +63,7 @@ The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1, both clocks
 Resets
 ------
 
-The core reset ``rst_n`` and the control reset ``ctrl_rst_n`` are active low and asynchronous at the port. Each passes a ``dse_reset_sync`` on its own clock, two plain flip-flops that synchronize assertion as well as release. Every other register resets synchronously from its domain's synchronized reset, and the partitions receive the synchronized core reset on their ``rst_n`` port. Because assertion is synchronized too, every port changes only at a clock edge of its own domain, also when a reset arrives. The clock must run while a reset is asserted, since a reset takes effect only through clocked flip-flops. Every ready and valid port is held low while the reset of the logic behind it is asserted, so that no port accepts or offers a transfer during reset. The port values edge by edge are given in Interface, section Ports during reset.
+The core reset ``rst_n`` and the control reset ``ctrl_rst_n`` are active low and asynchronous at the port. Each passes a ``dse_reset_sync`` on its own clock, two plain flip-flops that synchronize assertion as well as release. Every other register resets synchronously from its domain's synchronized reset, and the partitions receive the synchronized core reset on their ``rst_n`` port, each from a copy of the top's last reset stage of its own. Because assertion is synchronized too, every port changes only at a clock edge of its own domain, also when a reset arrives. The clock must run while a reset is asserted, since a reset takes effect only through clocked flip-flops. Every ready and valid port is held low while the reset of the logic behind it is asserted, so that no port accepts or offers a transfer during reset. The port values edge by edge are given in Interface, section Ports during reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -299,7 +299,7 @@ Clock tree
 
 The tree builder clocks each clock gate ahead of its registers by the delay of the gate and of the subtree below it, and that lead is lost from the gate's enable path. A gate that drives 150 registers through buffers leads them by about 200 ps. Before the tree is built, the flow therefore splits every gate into clones that each drive at most 16 nearby registers lying within 20 um of each other in each direction, with the original's enable and test enable, so that the lead falls to one gate and two buffer levels (about 130 ps in a partition). The gate of an SRAM wrapper drives only its macro's clock pin. It is placed at that pin and sized up, so that the pin sees a short wire and meets the clock slew limit.
 
-The top's own tree hangs from one root buffer at the port. Below it the ``clk`` sinks west and east of the filter's middle hang on a buffer each, and the builder makes a tree below each one, because no top layer crosses the filter east to west and a branch across it would run down to the strip and back. The partitions' clock pins are held off it while it is built, because the builder would otherwise balance them against their views' insertion delay with long chains of delay buffers. Each partition pin then gets a strong driver just outside its edge, and the port's wire to those drivers is buffered along its length. The target latency is the latest of three arrivals at SS: the mean arrival at the top's own ``clk`` registers, each partition's pin arrival plus its own tree (from its timing view), and the mean arrival at the ``ctrl_clk`` registers. Every other sink is then delayed to the target: the earlier side of the filter at its side buffer, the top's tree at its root buffer, a partition at its driver and ``ctrl_clk`` at its port. The FF target is not stated separately; the hold checks at FF cover the difference.
+The top's own tree hangs from one root buffer at the port. Below it the ``clk`` sinks west and east of the filter's middle hang on a buffer each, and the builder makes a tree below each one, because no top layer crosses the filter east to west and a branch across it would run down to the strip and back. ``ctrl_clk`` is split the same way, and the buffer on the side away from the port stands in the strip. For the same reason ``scan_en`` reaches its sinks beyond the filter through a buffer in the strip just past the filter's edge, placed before repair builds its tree. The partitions' clock pins are held off it while it is built, because the builder would otherwise balance them against their views' insertion delay with long chains of delay buffers. Each partition pin then gets a strong driver just outside its edge, and the port's wire to those drivers is buffered along its length. The target latency is the latest of three arrivals at SS: the mean arrival at the top's own ``clk`` registers, each partition's pin arrival plus its own tree (from its timing view), and the mean arrival at the ``ctrl_clk`` registers. Every other sink is then delayed to the target: the earlier side of the filter at its side buffer, the top's tree at its root buffer, a partition at its driver and ``ctrl_clk`` at its port. The FF target is not stated separately; the hold checks at FF cover the difference.
 
 Sizes and margins
 -----------------
@@ -379,7 +379,7 @@ Every signal between levels leaves a register on one side and enters a register 
      - wire 100, top 593
    * - ``rst_n`` of both partitions
      - 300 ps in
-     - from the top's last reset stage
+     - from the partition's own copy of the top's last reset stage, placed beside it
 
 Pin counts
 ~~~~~~~~~~
@@ -405,7 +405,7 @@ After sign-off a match whose offset reaches before its own block's start must wr
 RTL status
 ----------
 
-The RTL is frozen as of full pass 2. The lane's misses after the first full pass, at clock-gate enables and at the link FIFO's inputs, came from the gates' early clocks and were removed in the flow by splitting the gates before the tree, with no change to the RTL. From freeze on, every RTL change needs a reason from a report, a review or a failing test, and is listed in the run records. The open functional items (the 255-beat throughput of ``test=index16`` and the lane's occasional long-literal bubbles) each have a failing test, which is the reason that a fix will cite.
+The RTL is frozen as of full pass 2. The lane's misses after the first full pass, at clock-gate enables and at the link FIFO's inputs, came from the gates' early clocks and were removed in the flow by splitting the gates before the tree, with no change to the RTL. From freeze on, every RTL change needs a reason from a report, a review or a failing test, and is listed in the run records. Two have been made: the assertions arm only after reset has acted on two edges (the top's gate-level runs from random starts), and each partition takes its reset from its own copy of the core reset register in the top, placed beside it (the top's setup misses from the single register, full pass 4). The open functional items (the 255-beat throughput of ``test=index16`` and the lane's occasional long-literal bubbles) each have a failing test, which is the reason that a fix will cite.
 
 Verification
 ------------

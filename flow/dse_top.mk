@@ -67,6 +67,9 @@ export ROUTE_SHADOW_LAYER := M8
 # hold on global-route and extracted wires with 10 ps of margin, as in the partitions;
 # hold repair was skipped in full pass 3, whose misses were clock skew
 export ROUTE_HOLD_MARGIN_PS := 10
+# setup read +9.5 ps at global route and -65.7 ps on the extracted wires (full pass 5), on
+# link words from the strip to lanes 1 and 3, so repair at global route keeps that gap
+export ROUTE_SETUP_MARGIN_PS := 75
 export ECO_HOLD_MARGIN_PS := 10
 
 # clock tree: the partitions' pins stay off the builder's macro tree, whose balancing

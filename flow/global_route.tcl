@@ -39,13 +39,15 @@ if {$::env(LEAF_ALIGN)} {
 # extracted wires come out slower than the global-route estimate, so repair here keeps
 # wider margins than after the tree and leaves the routed database little to mend
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) -repair_tns 100
 # hold repair that runs out of buffers leaves its misses for the reports and sign-off
 if {!$::env(ROUTE_HOLD_REPAIR)} {
   puts "hold repair skipped (ROUTE_HOLD_REPAIR = 0)"

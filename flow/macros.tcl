@@ -103,10 +103,8 @@ foreach inst [$block getInsts] {
   set margin_x [expr {round($halo_x * $dbu)}]
   set margin_y [expr {round($halo_y * $dbu)}]
   odb::dbBox_create $inst $margin_x $margin_y $margin_x $margin_y
-  # global placement ignores halos, so a blockage covers each one too. It takes in every row
-  # that the halo touches: the detailed placer filled a row that the halo missed by 12 nm, and
-  # the grid, which leaves the halo bare, gave that row no rails (45.7% static drop at the top,
-  # full pass 4).
+  # global placement ignores halos, so a blockage covers each one too, over every row that
+  # the halo touches
   set box [$inst getBBox]
   set row_origin [[lindex [$block getRows] 0] getBBox]
   set row_origin [$row_origin yMin]
@@ -118,11 +116,30 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block [expr {[$box xMin] - $margin_x}] $low [expr {[$box xMax] + $margin_x}] $high
 }
 
+# rows are cut one row beyond the halo: the grid's straps stop at the halo, so the rail on
+# its edge gets no via, and the row along it was fed from the channels alone (46% static
+# drop at the top, full passes 4 and 5). The row cut follows the instances' halos, which
+# are widened for it and then restored for the grid.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks $inst
+    odb::dbBox_destroy [$inst getHalo]
+    odb::dbBox_create $inst [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu) + $row_height}] \
+      [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu) + $row_height}]
+  }
+}
 tapcell \
   -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) \
   -endcap_master $::env(TAP_CELL) \
   -halo_width_x $halo_x \
-  -halo_width_y $halo_y
+  -halo_width_y [expr {$halo_y + $row_height / double($dbu)}]
+foreach inst $blocks {
+  odb::dbBox_destroy [$inst getHalo]
+  odb::dbBox_create $inst [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}] \
+    [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}]
+}
 
 save_stage 4_macros.odb

@@ -124,6 +124,7 @@ export ROUTE_ADJUSTMENT := M2-M6 0.15
 export ROUTE_SHADOW_LAYER :=
 export ROUTE_ITERATIONS := 64
 export ROUTE_SLEW_MARGIN := 25
+export ROUTE_SETUP_MARGIN_PS := 10
 export ROUTE_HOLD_MARGIN_PS := 20
 # hold repair in the route and ECO stages
 export ROUTE_HOLD_REPAIR := 1

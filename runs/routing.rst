@@ -407,3 +407,65 @@ What was not done in full pass 4
 - The top's drc failed on its power grid (runs/signoff.rst); ``make signoff`` has not run end to end.
 - A reset register for each partition in the top needs the synthesis script to keep the copies apart: in a small Yosys test, equal registers were merged into one even with ``keep`` on their nets, and a ``keep`` set on the flip-flop cells before mapping was lost in mapping.
 - The side trees cover ``clk`` only. ``ctrl_clk``, whose four registers east of the filter hang on a branch across it, and ``scan_en`` of the register-bus flops cross the filter through the strip in the same way.
+
+Full pass 5
+===========
+
+This pass builds the top again against the same partition views (the lane's of full pass 2, the filter's of full pass 1; ``PARTITION_VIEWS=keep``), with the fixes that the sign-off run of full pass 4 called for, and tries the filter's placement once more against its M3 markers. Figures are at SS for setup and at SS and FF for hold.
+
+Core reset copies
+-----------------
+
+Each partition now takes its reset from a register of its own in the top (``lane_rst_n[0]`` to ``lane_rst_n[3]``, ``filter_rst_n``), each a copy of ``core_rst_n`` that samples the same stage before it, so reset timing and function are unchanged (an RTL change after the freeze, with the top's slack report as its reason; the top bench passed 16 of 16 items on it). Yosys merged equal registers even with ``keep`` on their nets; with ``keep`` set on the register cells right after reading the RTL (``SYNTH_KEEP_REGISTERS``, flow/synth.tcl) they stay apart through mapping, and a vector copy must be written one bit a process for that. Placement put each copy beside its partition, lane 1's at x 85 um, y 148 um and lane 3's at x 358 um, y 148 um, in the channels between the lanes. No reset path is among the top's failing paths in this pass.
+
+Nets beyond the filter
+----------------------
+
+The sink placement that the tree stage uses for the clock sides now serves other nets too. Before repair after placement, the sinks of each net in ``SIDES_NETS`` (``scan_en`` at the top) that lie beyond the filter from the port hang on a buffer in the strip just past the filter's edge, and repair buffers each side from there (flow/place.tcl). In full pass 4 the placement estimate drew ``scan_en`` straight over the filter while the wire went round it through the strip, 750 ps of slew at the register-bus flops east of it. ``ctrl_clk`` joins ``clk`` in the side trees (``CTS_SIDES_CLOCKS``), with the far side's buffer in the strip; in this pass placement left no ``ctrl_clk`` register east of the filter, so its east side was empty.
+
+Halo rows and the top grid
+--------------------------
+
+The top's worst static drop in full pass 4 (VSS, 45.7%) lay on the strip's last row below the lanes. The grid's straps stop at a partition's halo, so the rail along the halo's edge had no via to them and was fed only from the channels, 190 um away. The placement blockage over each halo now covers every row that the halo touches, and the first try in this pass left that row in place (46.4% at sign-off, below). The tap stage now cuts one row beyond the halo, with the instances' halos widened for the cut and restored for the grid (flow/macros.tcl).
+
+For the drc rules that the top's grid broke, the via arrays from M5 to M8 now have at most four rows and those from the partitions' M6 pins to M9 at most two columns, both at a cut pitch of 114 nm, so the M6 and M7 pads measure at most 0.40 um and 0.63 um across (against the deck's 0.64 um) and V8 cuts stand 74 nm apart (against 57 nm).
+
+Top routing and ECO
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - full pass 4 setup, hold (ps)
+     - full pass 5 setup, hold (ps)
+     - report
+   * - placement
+     - not recorded
+     - +43.5, not run
+     - place_timing.txt
+   * - after the tree (2,697 hold buffers)
+     - -6.7, +5.6
+     - +2.0, +7.3
+     - cts_timing.txt
+   * - global route, after repair
+     - -70.5, -2.5
+     - +9.5, +9.9
+     - global_route_timing.txt
+   * - extracted, before the ECO
+     - -82.4, -6.4
+     - -65.7, -12.0
+     - eco_timing.txt
+   * - final
+     - -63.8, +7.3
+     - -60.5, +3.3 (TNS -428.3)
+     - final_timing.txt
+
+Global routing took 17 minutes and detailed routing 20 minutes on eight threads, with no violation left. The ECO stage added 317 hold buffers and resized 222 cells, and its repair estimate reached +19.0 ps; 989 nets had changed, and routing every signal net again ended with no violation, so the markers at ``u_lane0``'s east edge of full pass 4 did not come back. The final setup misses are link words from the strip to lanes 1 and 3: ``g_lane[1].u_link.word_select[2]_reg`` in the column west of the filter drives 20 loads through a buffer whose wire runs 120 um down and along the strip (219 ps), the link word mux stands in the strip, and its output climbs 100 um over lane 0 on M7 to lane 1's ``lnk_data`` pins. Global route had read this path 75 ps faster than extraction did, so repair at global route stopped at its 10 ps margin while the routed path missed.
+
+Filter M3, third attempt
+------------------------
+
+Detailed routing of the pass 4 global route was run again for six iterations only, to see where its markers lie (route_drc of that run). All 1,024 markers stood within x 8 to 26 um and y 60 to 72 um, most of them shorts, spacing and end-of-line keep-outs on M3, between the lower pair of row buffers: the bottom of lane 0's buffer, whose read-data pins face east at x 9.4 um, and the term evaluation's field selects that those pins feed (AO221 cells with select nets of twenty loads and more). The bottom band beside the south pins, suspected in full pass 4, had none.
+
+The filter was then built again from synthesis with a global placement that also spreads cells where global routing finds congestion (``PLACE_ROUTABILITY = 1``) and a density of 0.60 in place of 0.64. It reached +17.6 ps setup and +5.5 ps hold after the tree and +16.0 ps and +3.7 ps at global route, but placement added only 0.28% of inflation, and detailed routing followed full pass 4's course: 1,057 violations after the 6th iteration and 902 after the 9th (full pass 4: 1,024 and 878). The run was stopped there. Three attempts (port buffers only where needed, 12% of M3 kept at global route, placement by congestion at a lower density) have not brought the filter's detailed routing back to full pass 1's, which routed clean with the same macro arrangement before its clock gates were cloned at the macro pins and its ports buffered. The filter's sign-off figures stay those of full pass 1. The next step is a keep-out on the read-data face of the lower row buffers, or the lower pair moved up so that their read-data pins no longer meet the field selects of both sides in one band.

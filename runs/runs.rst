@@ -186,5 +186,25 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 0 after routing, 6 after the ECO
      - 5,247 own
      - not read
+   * - full pass 5
+     - ``dse_filter``
+     - detailed routing after placement by congestion at density 0.60, stopped at 902 violations
+     - +17.6 after the tree, +16.0 global route
+     - 0
+     - +5.5 after the tree, +3.7 global route
+     - 0
+     - 902 after 9 iterations; a rerun of full pass 4's routing located the markers at the lower row buffers' read-data face
+     - not read
+     - 54.0% floorplan
+   * - full pass 5
+     - ``dse_top``
+     - reset copies, nets beyond the filter from the strip, grid via arrays; routed, ECO, GDS, sign-off, drc, flat timing
+     - +43.5 placement, +2.0 after the tree, +9.5 global route, -65.7 extracted before the ECO, -60.5 final and at sign-off, -79.0 flat
+     - -428.3 final
+     - +7.3 after the tree (2,697 buffers), +9.9 global route, +3.3 final, passes at sign-off, -7.7 flat at SS, -6.9 flat at FF
+     - 0
+     - 0 after routing and after the ECO; sign-off drc passes
+     - 5,206 own
+     - 80.4% with partitions
 
-Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the four full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
+Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the five full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.

@@ -211,3 +211,62 @@ Flat timing, full pass 4
      - no warning
 
 The worst setup path into each partition: ``core_rst_n_reg`` into lane 3's parser (-131.7 ps), lane 2's (-94.6 ps) and lane 0's (-48.8 ps), the top's link word select into lane 1's link FIFO (-60.7 ps), and the register bus write data into the filter's term configuration (-22.2 ps). The worst hold path across a boundary is +1.8 ps at FF, lane 1's ``dec_data`` into the filter.
+
+Top, full pass 5
+----------------
+
+``signoff run signoff/dse_top.toml -j 4`` with every check but drc and record (``--only``) on the top's final database and GDS of full pass 5 (build/signoff/top_p5) ended in SIGNOFF FAIL after 23 minutes, with 21 checks passed against the lane's full pass 2 and the filter's full pass 1 views. Lock, placement, size, structure, design, grid, equiv, crossings, parasitics, corners, exceptions, constrained, sdc, macros, rtl, power, bench, coverage, lvs, gatesim and goals passed; frozen, rebuilt, antenna and faults had nothing to judge. Routing and mutants failed only on their pending rows, which nothing failed under any more, and both rows are removed: detailed routing of this pass left no marker, and mutant 26 of the new draw was proved equivalent (26 of 30 caught on the whole design, 19 of 20 on control). A run of drc alone (build/signoff/top_p5_drc, 63 minutes, 234 of the die's 1,170 windows) found none of the four grid rules of full pass 4, and failed only on its pending row, also removed; 157,579 markers in 19 rules that stock blocks break too were not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - finding
+     - next step
+   * - slack
+     - setup -60.5 ps at SS, ``g_lane[1].u_link.word_select[2]_reg`` to ``u_lane1/lnk_data[7]``, 31 of 15,695 endpoints, TNS -428.3 ps; hold passes at every corner; 29 of 30 items passed
+     - the link words from the strip to lanes 1 and 3 (runs/routing.rst, full pass 5)
+   * - clocks
+     - port skew 55.4 ps on ``clk`` at SS (1 of 576 port registers, ``g_lane[3].u_link.end_queue[77]_reg`` early) against 47.2 ps, and clock slew 128.4 ps at TT on ``lane_rst_n[3]_reg/CLK`` against 60 ps; ``ctrl_clk`` passes
+     - the side trees' leaves near lane 3
+   * - electrical
+     - slew up to 393 ps against 320 ps at 25 to 29 pins a corner, ``scan_en`` at the test enables of lane 1's link clock gates and one logic output (763 ps at 88 to 106 pins in full pass 4)
+     - repair of ``scan_en`` on global-route wires, which now runs
+   * - ir
+     - static drop 46.4% on VSS at the strip's row along the lanes' halos (y 41.6 um), and 178.9% on VDD at ``u_filter``'s supply pin, against 2%
+     - the row along the halo is cut from placement; the top grid needs M8 over the filter, where no bump strap crosses (runs/routing.rst)
+   * - levels
+     - the partitions' own runs end in SIGNOFF FAIL (the lane's of full pass 2, the filter's of full pass 1), and both predate RTL changes
+     - the partitions' closure
+
+The static drop on VDD rose from 23.2% in full pass 4 to 178.9%, with the same power for the filter (42.2 mW) and the same via stacks over it (225 on VDD, 228 on VSS); the via arrays of this pass have a fifth to two fifths of the cuts of full pass 4's, which is the only change to the grid. Nothing measured here explains a drop of 1.25 V, and the cause has not been found. The VSS drop on the row along the halos is explained: the grid's straps stop at the halo, so the rail on its edge had no via and was fed from the channels.
+
+Figures (report.json): 27,822 cells after synthesis, 27,895 placed, cell area 5,206 um2, wire 470,774 um, 229.5 mW, lines 99.0% and branches 98.5% covered, mutants 86.7% and 95.0%.
+
+The project's scan shift simulation passed on the top's final netlist with the lane's and the filter's (``scripts/scan_shift dse_top``: 63 chains, 0 failing, 956 shift cycles), and ``scripts/check_layout`` found no failure on the final databases (the top's SLVT share 0.9%).
+
+Flat timing, full pass 5
+------------------------
+
+``scripts/flat_timing`` on the top's final netlist and parasitics of full pass 5 with the lane's of full pass 2 and the filter's of full pass 1 ended in FAIL (build/signoff/flat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - full pass 4
+     - full pass 5
+   * - setup at SS
+     - -131.7 ps (core reset to lane 3)
+     - -79.0 ps (``g_lane[1].u_link.word_select[2]_reg`` to lane 1's link FIFO)
+   * - hold at SS, FF
+     - +6.3 ps, -0.4 ps
+     - -7.7 ps, -6.9 ps (the filter's ``slot_data`` into the top's output skid buffer)
+   * - top registers from the target latency at SS
+     - +27.6 ps
+     - +50.9 ps (limit 47)
+   * - port registers from their mean at SS
+     - 30.4 ps
+     - 52.9 ps (limit 47, ``status_sent_reg``)
+
+Every partition's and macro group's latency passed. The core reset no longer appears among the worst paths; lane 3's link words follow lane 1's at -54.0 ps.

@@ -6,16 +6,16 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. In full pass 4 the top got a clock tree on each side of the filter, since the builder's branches had crossed the filter and detoured through the strip once routed: its `clk` leaves now spread from 602 to 714 ps on the final wires (577 to 920 ps before), and the top's sign-off run (every check but drc and record) passed hold and 18 checks, with one setup miss of -63.8 ps on the core reset to lane 3, a static drop far over its limit, and clock, slew and routing misses at the filter's edges; a separate drc run failed four rules in the top's power grid (runs/signoff.rst). Flat timing across both levels improved from -498.2 to -131.7 ps setup and from -177.6 to +6.3 ps hold at SS. The lane's best database is still full pass 2's (sign-off -14.2 ps setup, -1.2 ps hold), since its ECO rounds route every net again and its parser paths moved by 100 ps or more each time; the filter's is still full pass 1's, since detailed routing of its later passes has not converged on M3. RTL freeze is declared (doc/plan.rst); since then the assertions' reset guard has changed, after the top's gate-level runs failed from two of three random starts (runs/signoff.rst). The late change has not started.
+**Status: not signed off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. Full pass 5 rebuilt the top against the same partition views with a core reset register for each partition, `scan_en` and `ctrl_clk` fed beyond the filter from the strip, and via arrays within the deck's width and spacing rules. Its sign-off run passed 21 checks and drc on its own (234 of the die's windows): the reset misses, the routing markers and the grid's drc failures of full pass 4 are gone, and setup now misses by 60.5 ps on link words from the strip to lanes 1 and 3, with clock, slew and static drop misses left (runs/signoff.rst). Flat timing reads -79.0 ps setup and -7.7 ps hold. The lane's best database is still full pass 2's (sign-off -14.2 ps setup, -1.2 ps hold) and the filter's full pass 1's: three attempts have not made the filter's later passes route clean again, and its markers are now located at the lower row buffers' read-data face. RTL freeze is declared (doc/plan.rst); since then the assertions' reset guard and the reset copies have changed, each for a failing run or report (runs/signoff.rst, runs/routing.rst). `make signoff` has not run end to end. The late change has not started.
 
 ## Targets and results
 
-Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 4 (runs/routing.rst, runs/signoff.rst), at SS for setup and at FF and SS for hold, with 5% OCV and the specification's uncertainty. Paths through the macros rest on their typical-only view with a 10% derate, so they are estimates.
+Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 5 (runs/routing.rst, runs/signoff.rst), at SS for setup and at FF and SS for hold, with 5% OCV and the specification's uncertainty. Paths through the macros rest on their typical-only view with a 10% derate, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | lane -14.2 ps at sign-off (full pass 2, 8 of 20,373 endpoints); filter -86.3 ps at sign-off (full pass 1); top -63.8 ps at sign-off (15 endpoints, the core reset to lane 3), flat -131.7 ps | full passes 1, 2 and 4 |
-| hold at SS and FF | no violation | lane -1.2 ps at FF at sign-off (full pass 2, 2 endpoints); filter +10.0 ps at sign-off (full pass 1); top +7.3 ps at sign-off; flat +6.3 ps at SS and -0.4 ps at FF | full passes 1, 2 and 4 |
+| core clock at SS, 0.63 V, 100 C | 943 ps | lane -14.2 ps at sign-off (full pass 2, 8 of 20,373 endpoints); filter -86.3 ps at sign-off (full pass 1); top -60.5 ps at sign-off (31 endpoints, link words to lanes 1 and 3), flat -79.0 ps | full passes 1, 2 and 5 |
+| hold at SS and FF | no violation | lane -1.2 ps at FF at sign-off (full pass 2, 2 endpoints); filter +10.0 ps at sign-off (full pass 1); top passes at sign-off (+3.3 ps at SS in the flow); flat -7.7 ps at SS and -6.9 ps at FF (the filter's slot outputs into the top's output skid buffer) | full passes 1, 2 and 5 |
 | control clock | 1,886 ps, synchronous | constrained; top `ctrl_clk` paths +240 ps at placement | placement 2 |
 | stream budgets | 330 ps in and out | in SDC; early sign-off passes | CI |
 | AXI4-Lite and `irq` budgets | 1,040 ps | in SDC; early sign-off passes | CI |
@@ -25,16 +25,16 @@ Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 4 
 | starting utilization | lane 52%, filter 54% | 52.0%, 54.0% at floorplan (55%, 57% placed) | placement 2 |
 | channels between partitions | at most 12 um | 10.8 um | placement 2 |
 | SLVT share | at most 35% of cells | lane 529 of 50,508 cells (1.0%) in the final database; 11 cells or fewer per level at placement | full pass 2, placement 2 |
-| static IR drop | 1% per partition, 2% at the top | lane 0.26% at sign-off (full pass 2); filter 0.514% VDD, 0.453% VSS at placement; top 45.7% VSS and 23.2% VDD at sign-off, with the bumps as sources (the strip's top row and the filter's supply pins) | full passes 2 and 4, placement 2 |
-| scan chains | at most 1,000 flip-flops, every chain shifts | longest 798 (lane), 842 (filter), 856 (top); shift simulation passes on the final netlists of every level (the top's of full pass 4 with the lane's of full pass 2 and the filter's of full pass 1) | placement 2, full passes 1, 2 and 4 |
+| static IR drop | 1% per partition, 2% at the top | lane 0.26% at sign-off (full pass 2); filter 0.514% VDD, 0.453% VSS at placement; top 46.4% VSS and 178.9% VDD at sign-off, with the bumps as sources (the strip's row along the lanes' halos, and the filter's supply pin, which no bump strap crosses) | full passes 2 and 5, placement 2 |
+| scan chains | at most 1,000 flip-flops, every chain shifts | longest 798 (lane), 842 (filter), 856 (top); shift simulation passes on the final netlists of every level (the top's of full pass 5 with the lane's of full pass 2 and the filter's of full pass 1) | placement 2, full passes 1, 2 and 5 |
 | planned cells | lane 20,000, filter 22,000, top 12,000 | 41,304, 17,365 (six terms), 16,949 after synthesis, without the load buffers that the flow removes | runs/synthesis.rst |
 | mutants caught | 26 of 30, 14 of 20 | top 26 and 19, lane 29 and 16, filter 28 and 19 | CI |
-| one target latency for every `clk` register | partition registers at the top's mean | flat timing on the final layouts: top registers +27.6 ps from the mean of all `clk` registers at SS, partitions -22.1 to +44.4 ps (limit 47), port registers within 30.4 ps of their mean; at the top's sign-off, port skew 58.8 ps on `clk` at 3 of 577 port registers | full pass 4 |
-| sign-off at every level | SIGNOFF PASS | lane SIGNOFF FAIL (slack, clocks, electrical) in full pass 2, its figures recorded; filter SIGNOFF FAIL in full pass 1; top SIGNOFF FAIL in full pass 4 (slack, clocks, electrical, routing, gatesim, ir, levels, and drc in a run of its own; gatesim passes with the assertions' guard fixed) | full passes 1, 2 and 4 |
-| flat timing across both levels | a figure | FAIL: setup -131.7 ps and hold +6.3 ps at SS, hold -0.4 ps at FF (top of full pass 4 with the lane's pass 2 and the filter's pass 1 netlists) | full pass 4 |
+| one target latency for every `clk` register | partition registers at the top's mean | flat timing on the final layouts: top registers +50.9 ps from the mean of all `clk` registers at SS (limit 47), port registers within 52.9 ps of their mean (limit 47); at the top's sign-off, port skew 55.4 ps on `clk` at 1 of 576 port registers | full pass 5 |
+| sign-off at every level | SIGNOFF PASS | lane SIGNOFF FAIL (slack, clocks, electrical) in full pass 2, its figures recorded; filter SIGNOFF FAIL in full pass 1; top SIGNOFF FAIL in full pass 5 (slack, clocks, electrical, ir, levels; drc passes in a run of its own; record not run) | full passes 1, 2 and 5 |
+| flat timing across both levels | a figure | FAIL: setup -79.0 ps and hold -7.7 ps at SS, hold -6.9 ps at FF (top of full pass 5 with the lane's pass 2 and the filter's pass 1 netlists) | full pass 5 |
 | coverage | 90% of lines and branches | top 98.9% and 98.5%, lane 98.1% and 97.3%, filter 100% and 100% | CI |
 
-The sign-off command (`signoff`, installed on the machine) is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The project's own checks in scripts/ cover what it does not measure. The four-state reset simulation passes on the RTL. Scan shift has passed on the final netlists of every level, the layout checks (utilization, channels, SLVT share, macro clocks) pass on the final databases, and flat timing fails on the core reset's paths (runs/signoff.rst).
+The sign-off command (`signoff`, installed on the machine) is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The project's own checks in scripts/ cover what it does not measure. The four-state reset simulation passes on the RTL. Scan shift has passed on the final netlists of every level, the layout checks (utilization, channels, SLVT share, macro clocks) pass on the final databases, and flat timing fails on the link words to lanes 1 and 3, on hold from the filter's slot outputs and on the top's latency (runs/signoff.rst).
 
 The lane is 3% over the planned 40,000 cells of its limits (inside the 1.5 times that sign-off allows), mostly because of the 32-word link FIFO that a 16-block index needs. Nothing was padded or cut. Open items stand in signoff/pending.
 
