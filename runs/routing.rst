@@ -469,3 +469,42 @@ Filter M3, third attempt
 Detailed routing of the pass 4 global route was run again for six iterations only, to see where its markers lie (route_drc of that run). All 1,024 markers stood within x 8 to 26 um and y 60 to 72 um, most of them shorts, spacing and end-of-line keep-outs on M3, between the lower pair of row buffers: the bottom of lane 0's buffer, whose read-data pins face east at x 9.4 um, and the term evaluation's field selects that those pins feed (AO221 cells with select nets of twenty loads and more). The bottom band beside the south pins, suspected in full pass 4, had none.
 
 The filter was then built again from synthesis with a global placement that also spreads cells where global routing finds congestion (``PLACE_ROUTABILITY = 1``) and a density of 0.60 in place of 0.64. It reached +17.6 ps setup and +5.5 ps hold after the tree and +16.0 ps and +3.7 ps at global route, but placement added only 0.28% of inflation, and detailed routing followed full pass 4's course: 1,057 violations after the 6th iteration and 902 after the 9th (full pass 4: 1,024 and 878). The run was stopped there. Three attempts (port buffers only where needed, 12% of M3 kept at global route, placement by congestion at a lower density) have not brought the filter's detailed routing back to full pass 1's, which routed clean with the same macro arrangement before its clock gates were cloned at the macro pins and its ports buffered. The filter's sign-off figures stay those of full pass 1. The next step is a keep-out on the read-data face of the lower row buffers, or the lower pair moved up so that their read-data pins no longer meet the field selects of both sides in one band.
+
+Second top run
+--------------
+
+The top was then built again from its macro stage with three changes: rows cut one row beyond the partitions' halos (the tap stage cuts rows by the instances' halos, so these are widened for the cut and restored for the grid), ``scan_en`` freed for repair at global route as in the other repair stages, and a setup margin of 75 ps for the repair at global route (``ROUTE_SETUP_MARGIN_PS``, the gap measured above). A first try of the row change widened the placement blockage instead, and detailed placement then failed its row check on 51 cells; that run was stopped at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - first run setup, hold (ps)
+     - second run setup, hold (ps)
+   * - placement
+     - +43.5
+     - +15.3
+   * - after the tree
+     - +2.0, +7.3 (2,697 hold buffers)
+     - -6.1, +7.4 (1,903 hold buffers)
+   * - global route, after repair
+     - +9.5, +9.9
+     - -107.2, -3.5 (repair's estimate stopped at -85.4)
+   * - extracted, before the ECO
+     - -65.7, -12.0
+     - -85.3, +0.5
+   * - final
+     - -60.5, +3.3 (TNS -428.3, 31 endpoints)
+     - -64.2, +6.9 (TNS -258.1, 7 endpoints)
+
+Detailed routing took 26 minutes and ended with no violation; the ECO stage added 51 hold buffers, resized 88 cells, changed 258 nets and routed every signal net again to no violation. The wider margin did not help: repair at global route could not reach it on the same link word paths, which now end on ``u_lane1/lnk_data[119]`` with 614 ps of slew on the last wire. The placements differ (the cut rows moved cells), so the two runs do not isolate the margin's effect.
+
+A sign-off run of slack, clocks, electrical, ir, routing and grid alone on this database (build/signoff/top_p5b) confirmed the row fix: the static drop on VSS fell from 46.4% to 4.8% (33.5 mV at ``u_lane1``'s supply pin), while VDD stayed at 179.0%. Setup read -64.2 ps at 7 endpoints, routing and grid passed, electrical found 9 pins over the slew limit at SS (430 ps at most, at ``_32325_/A1`` and the inputs of two wire buffers), against 25 to 29 in the first run, and clocks failed port skew by more than before: 71.7 ps at SS with 119 of 575 port registers over (the input stage's ``key_min`` registers early), and clock slew up to 153.5 ps at TT at 8 pins. Flat timing on this database read -180.9 ps setup into lane 1's link FIFO from the same net, +11.0 ps hold at SS and -0.4 ps at FF, the top's latency within limit (+16.2 ps) and port registers 57.6 ps from their mean. The other checks did not run on this database; the first run's full sign-off stands as the pass's record, and this database is the one in the build folder.
+
+What was not done in full pass 5
+--------------------------------
+
+- The lane and the filter were not rebuilt; the top was built against their views of full passes 2 and 1, whose own sign-off runs predate the RTL changes.
+- The static drop on VDD at the filter is not explained; the top grid needs M8 over the partitions, or at least across the filter between the bump straps in the channels.
+- The link words from the strip to lanes 1 and 3 need either a register stage near those lanes or the link mux placed beside them; both change the RTL or the top's floorplan.
+- ``make signoff`` has not run end to end. It was not started: from a clean checkout it rebuilds the lane (about four hours with routing and two ECO rounds), then the top (about two and a half), then runs sign-off at every level.

@@ -206,5 +206,15 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 0 after routing and after the ECO; sign-off drc passes
      - 5,206 own
      - 80.4% with partitions
+   * - full pass 5, second top run
+     - ``dse_top``
+     - rows cut beyond the halos, ``scan_en`` repaired at global route, 75 ps setup margin there; routed, ECO, GDS, partial sign-off, flat timing
+     - +15.3 placement, -6.1 after the tree, -107.2 global route, -85.3 extracted before the ECO, -64.2 final and at sign-off, -180.9 flat
+     - -258.1 final
+     - +7.4 after the tree (1,903 buffers), -3.5 global route, +6.9 final, passes at sign-off, +11.0 flat at SS, -0.4 flat at FF
+     - 0
+     - 0 after routing and after the ECO; drc not run
+     - not read
+     - not read
 
 Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the five full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.

@@ -270,3 +270,5 @@ Flat timing, full pass 5
      - 52.9 ps (limit 47, ``status_sent_reg``)
 
 Every partition's and macro group's latency passed. The core reset no longer appears among the worst paths; lane 3's link words follow lane 1's at -54.0 ps.
+
+A second top run of full pass 5 (runs/routing.rst) had only slack, clocks, electrical, ir, routing and grid run on it (build/signoff/top_p5b): routing and grid passed, the VSS drop fell to 4.8%, VDD stayed at 179.0%, setup read -64.2 ps, and port skew and clock slew failed by more than in the first run. Flat timing on it read -180.9 ps setup.

@@ -6,7 +6,7 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. Full pass 5 rebuilt the top against the same partition views with a core reset register for each partition, `scan_en` and `ctrl_clk` fed beyond the filter from the strip, and via arrays within the deck's width and spacing rules. Its sign-off run passed 21 checks and drc on its own (234 of the die's windows): the reset misses, the routing markers and the grid's drc failures of full pass 4 are gone, and setup now misses by 60.5 ps on link words from the strip to lanes 1 and 3, with clock, slew and static drop misses left (runs/signoff.rst). Flat timing reads -79.0 ps setup and -7.7 ps hold. The lane's best database is still full pass 2's (sign-off -14.2 ps setup, -1.2 ps hold) and the filter's full pass 1's: three attempts have not made the filter's later passes route clean again, and its markers are now located at the lower row buffers' read-data face. RTL freeze is declared (doc/plan.rst); since then the assertions' reset guard and the reset copies have changed, each for a failing run or report (runs/signoff.rst, runs/routing.rst). `make signoff` has not run end to end. The late change has not started.
+**Status: not signed off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. Full pass 5 rebuilt the top against the same partition views with a core reset register for each partition, `scan_en` and `ctrl_clk` fed beyond the filter from the strip, and via arrays within the deck's width and spacing rules. Its sign-off run passed 21 checks and drc on its own (234 of the die's windows): the reset misses, the routing markers and the grid's drc failures of full pass 4 are gone, and setup now misses by 60.5 ps on link words from the strip to lanes 1 and 3, with clock, slew and static drop misses left (runs/signoff.rst). Flat timing reads -79.0 ps setup and -7.7 ps hold. A second top run, with the rows along the partitions' halos cut from placement, brought the static drop on VSS from 46.4% to 4.8% but ended at -64.2 ps setup with a worse port skew, and only part of the sign-off ran on it; its database is the one in build/. The lane's best database is still full pass 2's (sign-off -14.2 ps setup, -1.2 ps hold) and the filter's full pass 1's: three attempts have not made the filter's later passes route clean again, and its markers are now located at the lower row buffers' read-data face. RTL freeze is declared (doc/plan.rst); since then the assertions' reset guard and the reset copies have changed, each for a failing run or report (runs/signoff.rst, runs/routing.rst). `make signoff` has not run end to end. The late change has not started.
 
 ## Targets and results
 
@@ -25,11 +25,11 @@ Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 5 
 | starting utilization | lane 52%, filter 54% | 52.0%, 54.0% at floorplan (55%, 57% placed) | placement 2 |
 | channels between partitions | at most 12 um | 10.8 um | placement 2 |
 | SLVT share | at most 35% of cells | lane 529 of 50,508 cells (1.0%) in the final database; 11 cells or fewer per level at placement | full pass 2, placement 2 |
-| static IR drop | 1% per partition, 2% at the top | lane 0.26% at sign-off (full pass 2); filter 0.514% VDD, 0.453% VSS at placement; top 46.4% VSS and 178.9% VDD at sign-off, with the bumps as sources (the strip's row along the lanes' halos, and the filter's supply pin, which no bump strap crosses) | full passes 2 and 5, placement 2 |
+| static IR drop | 1% per partition, 2% at the top | lane 0.26% at sign-off (full pass 2); filter 0.514% VDD, 0.453% VSS at placement; top 4.8% VSS and 179.0% VDD at sign-off (second top run of full pass 5; 46.4% VSS in the first), with the bumps as sources; the VDD drop lies at the filter's supply pin, over which the top grid has no M8 and no bump strap | full passes 2 and 5, placement 2 |
 | scan chains | at most 1,000 flip-flops, every chain shifts | longest 798 (lane), 842 (filter), 856 (top); shift simulation passes on the final netlists of every level (the top's of full pass 5 with the lane's of full pass 2 and the filter's of full pass 1) | placement 2, full passes 1, 2 and 5 |
 | planned cells | lane 20,000, filter 22,000, top 12,000 | 41,304, 17,365 (six terms), 16,949 after synthesis, without the load buffers that the flow removes | runs/synthesis.rst |
 | mutants caught | 26 of 30, 14 of 20 | top 26 and 19, lane 29 and 16, filter 28 and 19 | CI |
-| one target latency for every `clk` register | partition registers at the top's mean | flat timing on the final layouts: top registers +50.9 ps from the mean of all `clk` registers at SS (limit 47), port registers within 52.9 ps of their mean (limit 47); at the top's sign-off, port skew 55.4 ps on `clk` at 1 of 576 port registers | full pass 5 |
+| one target latency for every `clk` register | partition registers at the top's mean | flat timing on the final layouts: top registers +50.9 ps from the mean of all `clk` registers at SS (limit 47), port registers within 52.9 ps of their mean (limit 47); at the top's sign-off, port skew 55.4 ps on `clk` at 1 of 576 port registers (71.7 ps at 119 in the second top run) | full pass 5 |
 | sign-off at every level | SIGNOFF PASS | lane SIGNOFF FAIL (slack, clocks, electrical) in full pass 2, its figures recorded; filter SIGNOFF FAIL in full pass 1; top SIGNOFF FAIL in full pass 5 (slack, clocks, electrical, ir, levels; drc passes in a run of its own; record not run) | full passes 1, 2 and 5 |
 | flat timing across both levels | a figure | FAIL: setup -79.0 ps and hold -7.7 ps at SS, hold -6.9 ps at FF (top of full pass 5 with the lane's pass 2 and the filter's pass 1 netlists) | full pass 5 |
 | coverage | 90% of lines and branches | top 98.9% and 98.5%, lane 98.1% and 97.3%, filter 100% and 100% | CI |
