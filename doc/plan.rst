@@ -288,7 +288,7 @@ A lane holds its eight window macros in two rows of four. The macro's signal pin
 Routing and power
 ~~~~~~~~~~~~~~~~~
 
-The lanes and the filter route signals on M1 to M6 and have their supply pins on M6 straps. The top routes on M1 to M7 and uses only M7, which runs vertically, over the partitions, so horizontal top-level wiring stays in the strip and the channels. The filter stands across the full height, so no top layer crosses it east to west and every east-west top wire runs in the strip. The strip is 40.5 um tall for that reason, since a 20 um strip overflowed global routing by over 10,000 on M2 to M6. The global router treats the top routing layer above a partition as unreachable, because the partition's obstruction reaches the layer below it, so the top flow gives it M8 with no capacity and routes signals on M7 at most. M8 and M9 carry the top's power mesh and nothing else, so their straps can be wide.
+The lanes and the filter route signals on M1 to M6 and have their supply pins on M6 straps. The top routes on M1 to M7 and uses only M7, which runs vertically, over the partitions, so horizontal top-level wiring stays in the strip and the channels. The filter stands across the full height, so no top layer crosses it east to west and every east-west top wire runs in the strip. The strip is 40.5 um tall for that reason, since a 20 um strip overflowed global routing by over 10,000 on M2 to M6. The global router treats the top routing layer above a partition as unreachable, because the partition's obstruction reaches the layer below it, so the top flow gives it M8 with no capacity and routes signals on M7 at most. M8 and M9 carry the top's power mesh and nothing else. The M9 straps are 4 um wide at a 10.8 um pitch and cross the partitions, where stacks join them to the partitions' M6 pins. M8 straps run 1.6 um wide (the layer's maximum is 2 um) in the strip and channels, and over each partition in the gaps between its M6 strap pairs, so that they clear the stacks.
 
 The static IR-drop limit of 3% of the supply is shared between the levels because their drops add. Each partition takes 1% and the top 2%, and every window and row-buffer macro is taken at 2.5 mW. Each bank's read and write clocks pass their own clock gate in the SRAM wrapper, enabled only for an access, because the macro model charges 1.345 pJ on every clock edge and an ungated bank would draw about 5.7 mW before the 2.5 mW that sign-off adds. At the top the drop is taken from the chip's bump sites, each rail's bumps on a 50 um grid as points on the M9 straps under a 16 um pad. The split is checked by an IR run on each placed partition.
 
@@ -405,7 +405,7 @@ After sign-off a match whose offset reaches before its own block's start must wr
 RTL status
 ----------
 
-The RTL is frozen as of full pass 2. The lane's misses after the first full pass, at clock-gate enables and at the link FIFO's inputs, came from the gates' early clocks and were removed in the flow by splitting the gates before the tree, with no change to the RTL. From freeze on, every RTL change needs a reason from a report, a review or a failing test, and is listed in the run records. Two have been made: the assertions arm only after reset has acted on two edges (the top's gate-level runs from random starts), and each partition takes its reset from its own copy of the core reset register in the top, placed beside it (the top's setup misses from the single register, full pass 4). The open functional items (the 255-beat throughput of ``test=index16`` and the lane's occasional long-literal bubbles) each have a failing test, which is the reason that a fix will cite.
+The RTL is frozen as of full pass 2. The lane's misses after the first full pass, at clock-gate enables and at the link FIFO's inputs, came from the gates' early clocks and were removed in the flow by splitting the gates before the tree, with no change to the RTL. From freeze on, every RTL change needs a reason from a report, a review or a failing test, and is listed in the run records. Four have been made: the assertions arm only after reset has acted on two edges (the top's gate-level runs from random starts), each partition takes its reset from its own copy of the core reset register in the top, placed beside it (the top's setup misses from the single register, full pass 4), each 16-bit slice of a link word has its own copy of the one-hot word select registers (the top's setup report of full pass 5, where one copy spent 78 ps buffering its 128 loads on the way to lanes 1 and 3), and the lane's link FIFO reads its head word through six one-hot copies of its read pointer, each for 25 bits and clocked only on a pop (the lane's global route report of full pass 6, -254 ps through the decoded pointer's fan-out). The open functional items (the 255-beat throughput of ``test=index16`` and the lane's occasional long-literal bubbles) each have a failing test, which is the reason that a fix will cite.
 
 Verification
 ------------
@@ -423,7 +423,7 @@ The reference model (model/) builds pages from rows, compresses them with its ow
    * - ``test=offsets``
      - every offset from 1 to 16 at every start byte, at page starts and inside pages, and long offsets up to 8,192
    * - ``test=rows``
-     - rows of 32, 40, 136 and 256 bytes, fields of every width and signedness, every operator and table patterns
+     - rows of 32, 40, 136 and 256 bytes, fields of every width and signedness, every operator and table patterns, then rows that each differ from a passing row head in one bit, so that every bit of every lane's row head decides a term
    * - ``test=drop``
      - key drop with signed and unsigned ranges across zero, every operator, pages with all blocks dropped and the blocks-dropped count
    * - ``test=malformed``

@@ -5,7 +5,7 @@ export BLACKBOX_FILES_dse_lane := $(sort $(wildcard $(RTL_ROOT)/lane/*.sv))
 export BLACKBOX_FILES_dse_filter := $(sort $(wildcard $(RTL_ROOT)/filter/*.sv))
 export CLOCK_PERIOD_PS := 943
 # the reset copies for the partitions and the top's own logic
-export SYNTH_KEEP_REGISTERS := core_rst_n lane_rst_n filter_rst_n
+export SYNTH_KEEP_REGISTERS := core_rst_n lane_rst_n filter_rst_n *g_select*.word_select
 
 # partition views from their placed databases
 export LANE_MASTER := dse_lane
@@ -71,6 +71,9 @@ export ROUTE_HOLD_MARGIN_PS := 10
 # link words from the strip to lanes 1 and 3, so repair at global route keeps that gap
 export ROUTE_SETUP_MARGIN_PS := 75
 export ECO_HOLD_MARGIN_PS := 10
+# a second ECO round: the first one's full reroute sent a link word to lane 1 round the
+# filter through the strip, 352 um on M3 to M5 with 614 ps of slew (full pass 5)
+export ECO_ROUNDS := 2
 
 # clock tree: the partitions' pins stay off the builder's macro tree, whose balancing
 # against their views' insertion delay strings hundreds of delay buffers ahead of the

@@ -34,7 +34,9 @@ if {$::env(PDN_ARRANGEMENT) eq "partition"} {
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+  # wide M9 straps: the static drop is mostly on M9 between the bumps, and at 1.6 um no VDD
+  # bump landed on a strap over the filter (179% drop at its supply pin, full pass 5)
+  add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 1.0 -pitch 10.8 -offset 2.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   # the deck wants wider cut spacing than pdngen's default arrays above M6, and M6 and M7
@@ -48,5 +50,92 @@ if {$::env(PDN_ARRANGEMENT) eq "partition"} {
 }
 
 pdngen
+
+if {$::env(PDN_ARRANGEMENT) ne "partition"} {
+  # M8 over the partitions, which pdngen leaves out of the core grid, so that the M9 straps
+  # over a partition also meet each other and not only through its M6 pins. The stripes lie
+  # in the gaps between the partition's M6 strap pairs, clear of the M6 to M9 stacks, and
+  # take the via of the core grid's M8 and M9 crossings.
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDefUnits]
+  set m8 [$tech findLayer M8]
+  set width [expr {round(1.6 * $dbu)}]
+  set inset [expr {round(1.0 * $dbu)}]
+
+  set crossing_via {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via8_9_* [[$box getBlockVia] getName]] &&
+          [$box getDY] == $width && [$box getDX] == round(4.0 * $dbu)} {
+        set crossing_via [$box getBlockVia]
+        lassign [$box getViaXY] via_x via_y
+        set via_dx [expr {$via_x - ([$box xMin] + [$box xMax]) / 2}]
+        set via_dy [expr {$via_y - ([$box yMin] + [$box yMax]) / 2}]
+        break
+      }
+    }
+    if {$crossing_via ne ""} {
+      break
+    }
+  }
+  if {$crossing_via eq ""} {
+    puts "FAIL no M8 and M9 crossing via in the core grid"
+    exit 1
+  }
+
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[lsearch -exact [list $::env(LANE_MASTER) $::env(FILTER_MASTER)] [$master getName]] < 0} {
+      continue
+    }
+    set box [$inst getBBox]
+
+    # M6 supply pins, in die coordinates
+    set edges {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] eq "M6"} {
+            lappend edges [list [expr {[$box yMin] + [$geometry yMin]}] [expr {[$box yMin] + [$geometry yMax]}]]
+          }
+        }
+      }
+    }
+    set edges [lsort -integer -index 0 $edges]
+
+    # gaps wider than a stripe and its spacing; VSS takes every fourth, VDD the ones between
+    set gaps {}
+    for {set i 1} {$i < [llength $edges]} {incr i} {
+      set low [lindex $edges [expr {$i - 1}] 1]
+      set high [lindex $edges $i 0]
+      if {$high - $low >= $width + round(0.2 * $dbu)} {
+        lappend gaps [expr {($low + $high) / 2}]
+      }
+    }
+    for {set i 0} {$i < [llength $gaps]} {incr i 2} {
+      set net [$block findNet [expr {$i % 4 ? "VDD" : "VSS"}]]
+      set center [lindex $gaps $i]
+      set swire [odb::dbSWire_create $net ROUTED]
+      set x0 [expr {[$box xMin] + $inset}]
+      set x1 [expr {[$box xMax] - $inset}]
+      odb::dbSBox_create $swire $m8 $x0 [expr {$center - $width / 2}] $x1 [expr {$center + $width / 2}] STRIPE
+      foreach other [$net getSWires] {
+        foreach strap [$other getWires] {
+          if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M9"} {
+            continue
+          }
+          set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
+          if {[$strap getDX] == round(4.0 * $dbu) && $x > $x0 && $x < $x1 && [$strap yMin] < $center && [$strap yMax] > $center} {
+            odb::dbSBox_create $swire $crossing_via [expr {$x + $via_dx}] [expr {$center + $via_dy}] STRIPE
+          }
+        }
+      }
+    }
+  }
+}
 
 save_stage 6_pdn.odb

@@ -317,6 +317,69 @@ def rows_phases(rng):
     return out
 
 
+FIELD_LAYOUTS = [(32, [8, 8, 8, 8], [1, 2]), (48, [4, 4, 8, 8, 8], [1]), (72, [8, 8, 2, 2, 4, 8], [])]
+
+
+def field_terms(rng, head, widths, extras):
+    """Equality terms that tile the row head, then ordering terms around the head's own values."""
+    terms = []
+    start = 0
+    for width in widths:
+        signed = rng.random() < 0.5
+        value = int.from_bytes(head[start:start + width], "little")
+        terms.append(Term(start + rng.randrange(width), width, signed, rng.choice([OP_EQ, OP_NE]),
+                          model.extend(value, width, signed)))
+        start += width
+    assert start == 32, "the terms do not tile the row head"
+    extras = extras + [rng.choice(model.WIDTHS) for _ in range(model.NUM_TERMS - len(widths) - len(extras))]
+    for width in extras:
+        signed = rng.random() < 0.5
+        offset = rng.randrange(32)
+        field = offset - offset % width
+        value = int.from_bytes(head[field:field + width], "little") + rng.choice([-1, 0, 1])
+        terms.append(Term(offset, width, signed, rng.choice([OP_LT, OP_LE, OP_GT, OP_GE]),
+                          model.extend(value, width, signed)))
+    return terms[:model.NUM_TERMS]
+
+
+def field_rows(rng, head, row_len):
+    """The head, and the head with each of its 256 bits inverted in turn, in an order of the lane's own."""
+    bits = list(range(8 * len(head)))
+    rng.shuffle(bits)
+    heads = []
+    for number, bit in enumerate(bits):
+        if number % 8 == 0:
+            heads.append(head)
+        flipped = bytearray(head)
+        flipped[bit // 8] ^= 1 << (bit % 8)
+        heads.append(bytes(flipped))
+    return [row_head + b"".join(rng.choice(WORDS) for _ in range((row_len - len(row_head)) // 8)) for row_head in heads]
+
+
+def fields_phases(rng):
+    """Every bit of the row head decides a term: only rows whose head equals the terms' head pass,
+    and each other row differs from it in exactly one bit, on every lane."""
+    out = []
+    first_head = random_bytes(rng, 32)
+    heads = [first_head, bytes(255 - byte for byte in first_head), random_bytes(rng, 32)]
+    for variant, (row_len, widths, extras) in enumerate(FIELD_LAYOUTS):
+        head = heads[variant]
+        terms = field_terms(rng, head, widths, extras)
+        config = Config(row_len=row_len, terms=terms, table=[0] * model.TABLE_ENTRIES)
+        config.table[config.row_index(head)] = 1
+        phase = Phase(f"fields{row_len}", config)
+        for lane in range(model.NUM_LANES):
+            rows = field_rows(rng, head, row_len)
+            pages = model.ceil_div(len(rows) * row_len, model.PAGE_BYTES)
+            size = model.ceil_div(len(rows), pages)
+            for index, start in enumerate(range(0, len(rows), size)):
+                chunk = rows[start:start + size]
+                blocks = model.blocks_from_rows(chunk, split(rng, chunk, rng.randrange(1, 4)))
+                phase.add(lane, Page(0xD00 + 64 * variant + 16 * lane + index, blocks))
+        out.append(phase)
+    return out
+
+
 DROP_OPS = [OP_EQ, OP_NE, OP_LT, OP_LE, OP_GT, OP_GE, 6, 7]
 DROP_SIGNED = [0, 7, -2, 0, 3, -1, 0, 0]
 DROP_UNSIGNED = [0, 0xFFFFFFFF, 1, 0, 0xFFFFFFFE, 0xFFFFFFFF, 0, 0]
@@ -647,6 +710,7 @@ def main():
     phases = workload(rng) + index16(rng) + offsets(rng) + rows_phases(rng) + drop_phases(rng)
     phases += malformed_phases(rng) + other_phases(rng) + random_phases(rng)
     phases += [lengths_phase(random.Random(7)), blocks_phase(random.Random(8))]
+    phases += fields_phases(random.Random(9))
     for phase in phases:
         print(phase.summary(phase.write()))
     for old in CASES.glob("*.hex"):

@@ -1273,6 +1273,13 @@ module dse_top_tb;
         run_phase("rows136");
         ready_mode = 3;
         run_phase("rows256");
+        ready_mode = 0;
+        run_phase("fields32");
+        input_gaps = 1'b1;
+        run_phase("fields48");
+        input_gaps = 1'b0;
+        ready_mode = 1;
+        run_phase("fields72");
       end
       "drop": begin
         for (int term = 0; term < 8; term++) begin

@@ -88,7 +88,8 @@ module dse_lane
 
   dse_lane_fifo #(
     .WIDTH(LINK_W),
-    .DEPTH(32)
+    .DEPTH(32),
+    .SELECT_COPIES(6)
   ) u_link_fifo (
     .clk(clk),
     .rst_n(rst_n),

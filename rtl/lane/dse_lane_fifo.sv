@@ -1,6 +1,7 @@
 module dse_lane_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int SELECT_COPIES = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -23,7 +24,7 @@ module dse_lane_fifo #(
   logic [PTR_W-1:0]   read_index;
   logic [PTR_W-1:0]   read_step;
   logic               read_wrap;
-  logic [WIDTH-1:0]   entry_masked [DEPTH];
+  logic [WIDTH-1:0]   entries [DEPTH];
 
   // each entry clocks only when written, which saves a hold mux per bit
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -42,7 +43,7 @@ module dse_lane_fifo #(
       entry <= push_data;
     end
 
-    assign entry_masked[i] = {WIDTH{read_hot[i]}} & entry;
+    assign entries[i] = entry;
   end
 
   // one-hot write pointer for the entry clock gates, and a binary read pointer, so that a late pop
@@ -88,13 +89,6 @@ module dse_lane_fifo #(
   assign almost_full = next_slot && (next_lap != read_lap);
   assign head_valid = !(same_slot && (write_lap == read_lap));
 
-  always_comb begin
-    head_data = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      head_data = head_data | entry_masked[i];
-    end
-  end
-
   // assertions hold only once reset has acted on two edges: gate-level runs start from any
   // state, and a value that $past reads at the first edge is still that state
   logic reset_early = 1'b0;
@@ -104,6 +98,55 @@ module dse_lane_fifo #(
     if (!rst_n) begin
       reset_early <= 1'b1;
       reset_seen <= reset_early;
+    end
+  end
+
+  // head word
+  if (SELECT_COPIES == 0) begin : g_decoded
+    always_comb begin
+      head_data = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        head_data = head_data | ({WIDTH{read_hot[i]}} & entries[i]);
+      end
+    end
+  end else begin : g_copied
+    // a deep FIFO reads its head through one-hot copies of the read pointer, one for each
+    // slice of the word and clocked only on a pop: decoded from the binary pointer, each
+    // select line drove the whole word width and cost the lane 254 ps at global route. A late
+    // pop still loads only the copies' clock gates.
+    localparam int SLICE = WIDTH / SELECT_COPIES;
+
+    for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_select
+      logic             select_clk;
+      logic [DEPTH-1:0] read_select;
+      logic [SLICE-1:0] head_slice;
+
+      dse_clock_gate u_select_gate (
+        .clk(clk),
+        .enable(pop || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk(select_clk)
+      );
+
+      always_ff @(posedge select_clk) begin
+        if (!rst_n) begin
+          read_select <= DEPTH'(1);
+        end else begin
+          read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        end
+      end
+
+      always_comb begin
+        head_slice = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+          head_slice = head_slice | ({SLICE{read_select[i]}} & entries[i][copy*SLICE +: SLICE]);
+        end
+      end
+
+      assign head_data[copy*SLICE +: SLICE] = head_slice;
+
+      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) read_select == read_hot)
+        else $error("fifo read select copy apart from the read pointer");
     end
   end
 

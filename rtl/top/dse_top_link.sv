@@ -175,27 +175,39 @@ module dse_top_link
   end
 
   // the link word is selected by its own one-hot registers, apart from the control
-  // state, to keep the wide select fan-out off the pop and in_ready paths
-  logic [3:0]   word_select;
-  logic [1:0]   select_slot;
-  logic         select_half;
+  // state, to keep the wide select fan-out off the pop and in_ready paths. Each slice of
+  // the word has its own copy of them: one copy spent 78 ps buffering its 128 loads on the
+  // way to lanes 1 and 3 (the top's setup report). Synthesis keeps the copies apart
+  // (SYNTH_KEEP_REGISTERS).
+  localparam int SELECT_COPIES = 8;
+  localparam int SLICE = 128 / SELECT_COPIES;
+
+  logic [1:0] select_slot;
+  logic       select_half;
+  logic [3:0] select_next;
 
   assign select_slot = end_go_next ? 2'd0 : {read_slot ^ pop, ~(read_slot ^ pop)};
   assign select_half = (lnk_ready & data_go) ? ~word_final : half;
+  assign select_next = {select_slot[1] & select_half, select_slot[1] & ~select_half, select_slot[0] & select_half, select_slot[0] & ~select_half};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_select <= 4'd0;
-    end else begin
-      word_select <= {select_slot[1] & select_half, select_slot[1] & ~select_half, select_slot[0] & select_half, select_slot[0] & ~select_half};
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_select
+    logic [3:0] word_select;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        word_select <= 4'd0;
+      end else begin
+        word_select <= select_next;
+      end
     end
+
+    assign lnk_data[copy*SLICE +: SLICE] = ({SLICE{word_select[0]}} & entry_data[0][copy*SLICE +: SLICE])
+                                         | ({SLICE{word_select[1]}} & entry_data[0][128 + copy*SLICE +: SLICE])
+                                         | ({SLICE{word_select[2]}} & entry_data[1][copy*SLICE +: SLICE])
+                                         | ({SLICE{word_select[3]}} & entry_data[1][128 + copy*SLICE +: SLICE]);
   end
 
   assign lnk_valid = end_go | data_go;
-  assign lnk_data = ({128{word_select[0]}} & entry_data[0][127:0])
-                  | ({128{word_select[1]}} & entry_data[0][255:128])
-                  | ({128{word_select[2]}} & entry_data[1][127:0])
-                  | ({128{word_select[3]}} & entry_data[1][255:128]);
   assign lnk_first = ~end_go & ~half & entry_first[read_slot];
   assign lnk_last = ~end_go & word_final & entry_last[read_slot];
   assign lnk_bytes = end_go ? 5'd0 : (word_final ? 5'(head_bytes - (half ? 6'd16 : 6'd0)) : 5'd16);
