@@ -283,7 +283,7 @@ A lane has ``lnk_``, ``cfg_``, ``clk``, ``rst_n`` and ``scan_*`` on its south ed
 Macros
 ~~~~~~
 
-A lane holds its eight window macros in two rows of four. The macro's signal pins are all on its left edge on M4, so the macros stand in facing pairs, an MY macro west of an R0 macro with their pin edges across a shared pin channel. Two stacked macros need 67.2 um of height. The filter's four row buffers stand along its west and east edges, two on each side next to the lanes they serve, with their pins facing inward. Halos are set by the floorplan script and not left at the platform default. The lane floorplan leaves room in the copy address path beside the window macros for the late change.
+A lane holds its eight window macros in two rows of four. The macro's signal pins are all on its left edge on M4, so the macros stand in facing pairs, an MY macro west of an R0 macro with their pin edges across a shared pin channel. Two stacked macros need 67.2 um of height. The filter's four row buffers stand along its west and east edges, two on each side next to the lanes they serve, with their pins facing inward. Lane 0's buffer stands one buffer height below lane 2's, so that the band below the middle, through which every wire from the upper half reaches the south pins, is never narrowed from both sides at once. Halos are set by the floorplan script and not left at the platform default. The lane floorplan leaves room in the copy address path beside the window macros for the late change.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~

@@ -57,7 +57,11 @@ switch $::env(MACRO_ARRANGEMENT) {
   }
   filter {
     # row buffers in name order (lane 0 first): lanes 0 and 1 on the west edge, 2 and 3 on the
-    # east, each near the middle of its lane's band so that its dec_ pins keep the outer edge
+    # east, each near the middle of its lane's band so that its dec_ pins keep the outer edge.
+    # Lane 0's buffer stands one buffer height lower than lane 2's, so that no band of the
+    # filter is narrowed from both sides below the middle: every wire from the upper half to the
+    # south pins passes there, and detailed routing stalled on M3 between the lower pair
+    # (full passes 2 to 6, markers at x 8 to 30 um, y 60 to 90 um).
     set buffers [instances_of fakeregfile_128x64]
     lassign [size_of fakeregfile_128x64] width height
     set middle [expr {($core_bottom + $core_top) / 2.0}]
@@ -66,6 +70,8 @@ switch $::env(MACRO_ARRANGEMENT) {
       set lane [lsearch -exact $buffers $name]
       if {$lane % 2} {
         set y [expr {$middle + $gap}]
+      } elseif {$lane == 0} {
+        set y [expr {$middle - $gap - 2 * $height}]
       } else {
         set y [expr {$middle - $gap - $height}]
       }

@@ -508,3 +508,83 @@ What was not done in full pass 5
 - The static drop on VDD at the filter is not explained; the top grid needs M8 over the partitions, or at least across the filter between the bump straps in the channels.
 - The link words from the strip to lanes 1 and 3 need either a register stage near those lanes or the link mux placed beside them; both change the RTL or the top's floorplan.
 - ``make signoff`` has not run end to end. It was not started: from a clean checkout it rebuilds the lane (about four hours with routing and two ECO rounds), then the top (about two and a half), then runs sign-off at every level.
+
+Full pass 6
+===========
+
+This pass builds the top again against the same partition views (the lane's of full pass 2, the filter's of full pass 1; ``PARTITION_VIEWS=keep``) with two RTL changes and a new top grid, and builds the lane and the filter again from synthesis. Figures are at SS for setup and at SS and FF for hold.
+
+Link word select
+----------------
+
+In full pass 5 the link words to lanes 1 and 3 missed setup by 60 to 64 ps. Their path starts at one of the link's four one-hot word select registers, whose 128 loads took 78 ps of buffering (two rebuffers and a ``BUFx12f``) before the ``OA222`` mux, and the mux output then climbs 100 um to the lane. Each 16-bit slice of the word now has its own copy of the select registers (eight copies, ``rtl/top/dse_top_link.sv``), kept apart in synthesis like the reset copies (``SYNTH_KEEP_REGISTERS``). This is the third RTL change after the freeze. The top bench passed 16 of 16 items on it.
+
+Link FIFO read select
+---------------------
+
+The lane's first build of this pass (lane_p6) read -254.0 ps setup and a TNS of -19,619.8 ps at global route, from ``u_link_fifo.read_index[2]_reg`` to the parser's slot words: the read pointer was binary and decoded into 32 select lines, each driving all 150 bits of the FIFO word, and one buffer on that tree took 445 ps. That build was stopped there. The FIFO now reads its head through six one-hot copies of the read pointer, each for 25 bits of the word and clocked by its own gate that opens only on a pop, so the late pop still loads only six gate enables (``SELECT_COPIES``, ``rtl/lane/dse_lane_fifo.sv``). An assertion checks every copy against the pointer. This is the fourth RTL change after the freeze. The lane grows from 56,913 to 58,279 cells after synthesis (2.4%), because the copies, unlike the decoded pointer, are not known to be one-hot and the mux is built as an and-or tree. The lane's own bench, coverage and mutants passed on it (15, 3 and 2 items).
+
+Top grid
+--------
+
+The static drop on VDD of 179% at the filter's supply pin in full pass 5 has a cause. The sign-off solver feeds each rail at its bumps, which are points on the M9 straps under each bump's 16 um pad, and it takes 0.401 ohm a square on M9. With 1.6 um straps at a 10.8 um pitch no VDD bump landed on a strap over the filter, because the pads at x 200 um and 250 um cover only the straps in the channels beside it. The core grid's M8 stops at every partition, so the three VDD straps over the filter were fed only from their ends, through about 130 squares of M9 each over the filter's 205 um. VSS bumps land over the filter at x 225 um, and its drop there stayed small.
+
+The top's M9 straps are now 4 um wide with 1 um spacing (the layer's spacing for wide metal over a long run), so that a VDD bump lands on a strap over the filter at x 203.6 um. M8, whose widest legal strap is 2 um, now also crosses every partition. Stripes added in pdngen's partition grid stopped it from building the M6 to M9 stacks, so the flow adds them after pdngen (flow/pdn.tcl): 1.6 um stripes in the gaps between each partition's M6 strap pairs, VSS in every fourth gap and VDD two gaps later, joined to the M9 straps of their net with the core grid's M8 to M9 via. Over the filter this gives 300 VDD stacks from M6 to M9 (225 before) and 76 M8 to M9 vias. The bump feed points in signoff/dse_top.toml were generated again by scripts/bump_sources from the new grid.
+
+Top routing and ECO
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - full pass 5, second run, setup, hold (ps)
+     - full pass 6 setup, hold (ps)
+     - report
+   * - placement
+     - +15.3
+     - +39.0
+     - place_timing.txt
+   * - after the tree
+     - -6.1, +7.4 (1,903 hold buffers)
+     - +12.1, +8.5 (2,736 hold buffers)
+     - cts_timing.txt
+   * - global route, after repair
+     - -107.2, -3.5
+     - +51.1, +5.7
+     - global_route_timing.txt
+   * - extracted, before the first ECO round
+     - -85.3, +0.5
+     - -16.4, -33.8
+     - eco_timing.txt
+   * - extracted, before the second round
+     - not run
+     - -1.5, +3.1
+     - eco2_timing.txt
+   * - final
+     - -64.2, +6.9
+     - +1.2, +3.5
+     - final_timing.txt
+
+The top now runs two ECO rounds (``ECO_ROUNDS``), since the single round of full pass 5 routed every signal net again after its repair and left a link word with 614 ps of slew on a detour round the filter. Global routing took 11 minutes and detailed routing 36 minutes on eight threads, to no violation. The first ECO round added 521 hold buffers, resized 17 cells and changed 1,083 nets, and its reroute ended with one marker; the second added 70 hold buffers, resized 65 cells and changed 254 nets, and its reroute ended with two (eco2_drc.rpt): metal spacing on M4 and M6 between top wires and lane 0's obstruction at its east edge (x 190.73 um, y 89.8 um and 132.1 um). The rounds took 51 and 48 minutes on cores shared with the lane and filter runs. The worst final path is still a link word to lane 1, now at +1.2 ps: the select copy reaches its slice of the mux 134 ps after its clock edge, through a buffer and a wire buffer, and the word then climbs to the lane through two wire buffers in 220 ps. A trial of detailed routing on the final database, to repair the two markers without routing every net again, stopped at a register pin that the filler cells had left without an access point; a repair stage would have to run before fill.
+
+Lane
+----
+
+The lane was built again from synthesis with the read select copies (lane_p7). It stood at +2.1 ps setup and +8.3 ps hold after the tree (1,142 hold buffers) and at -50.7 ps setup and -17.3 ps hold at global route after repair (191 buffers, 548 cells resized, 96 hold buffers; TNS -301.8 ps against -19,619.8 ps before the change). The worst path now runs from ``lnk_end`` through the push logic to the clock gate clones of the FIFO entries, whose clocks arrive 82 ps before the register that the 350 ps input budget counts from; the wires to the clones spread over the FIFO took six buffers.
+
+Filter M3, fourth and fifth attempts
+------------------------------------
+
+With the lower row buffers flipped upside down, so that every read-data face opened onto the gap between the pairs and every write side faced its lane's ``dec_`` pins, global routing overflowed by 4 in the channel between the lower pair (x 15 to 30 um, y 75 to 85 um) with 12% of M3 kept, and by none with 5%. Detailed routing then went from 18,914 violations after the first iteration to 2,929 after the sixth, behind full pass 5's course (1,168). A run of its first five iterations with a marker report (route_drc of that run) put 2,929 markers within x 5 to 30 um and y 60 to 90 um, 1,852 of them on M3: the whole channel between the lower pair, and no longer only lane 0's read-data face. The markers follow the channel, not the pins that face it. Every wire from the filter's upper half to the 466 south pins (x 2 to 31 um) passes below the middle, and the lower pair narrows that band from both sides to 21 um over the same 34 um of height, while the upper pair has only the upper quarter's wires to pass.
+
+The flip was withdrawn and lane 0's buffer now stands one buffer height lower than lane 2's (flow/macros.tcl), at y 28.9 to 62.5 um, so that the band below the middle is never narrowed from both sides at once: 29 um or more stay open at every height. Global routing kept 12% of M3 again with no overflow, and setup and hold read +16.2 ps and +6.2 ps after the tree and +10.2 ps and +5.1 ps at global route. Detailed routing went from 15,365 violations after the first iteration to 682 after the fifth, 47 after the 14th, 11 after the 28th and 4 from the 41st on (full pass 4: 1,311, 260 and 101 after the same iterations, and 24 after the 47th). Its stubborn-tile iterations were still running at 4 markers when this was recorded, and the stage had not written its database. The filter's sign-off figures stay those of full pass 1.
+
+What was not done in full pass 6
+--------------------------------
+
+- The lane's and the filter's rebuilds had not finished detailed routing when this was recorded, so neither has a database of this pass, and the top was built against their views of full passes 2 and 1.
+- The top's two spacing markers at lane 0's east edge were not repaired. The flow has no stage that repairs markers on the routed database without routing every signal net again.
+- The top's database was synthesized before the lane's link FIFO change. The top's synthesis reads each partition's RTL for its ports and then discards it, but the elaboration advances Yosys's counter of generated names, so the top's netlist depends on the partitions' RTL through its names alone. A rebuild from the committed files therefore gives a top with other names and a different placement.
+- The static drop misses 2% by 0.46% on VSS and 0.02% on VDD. M8 in every gap over the partitions, rather than every other one, is the next step; it could not be judged before routing, since the IR check extracts the routed wires.
+- ``make signoff`` has not run end to end.

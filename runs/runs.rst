@@ -216,5 +216,35 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 0 after routing and after the ECO; drc not run
      - not read
      - not read
+   * - full pass 6
+     - ``dse_lane``
+     - built from synthesis; the first build (decoded read pointer) stopped at global route, the second (read select copies) still in detailed routing when recorded
+     - first build -254.0 global route; second +2.1 after the tree, -50.7 global route
+     - first -19,619.8, second -301.8 global route
+     - second +8.3 after the tree (1,142 buffers), -17.3 global route
+     - 0
+     - second: 140 after 18 iterations, still running
+     - not read
+     - 52.0% floorplan
+   * - full pass 6
+     - ``dse_filter``
+     - lower row buffers flipped: detailed routing stopped; lane 0's buffer one height lower: detailed routing, still running when recorded
+     - flipped +13.5 global route; staggered +16.2 after the tree, +10.2 global route
+     - 0
+     - staggered +6.2 after the tree (3,103 buffers), +5.1 global route
+     - flipped 4 with 12% of M3 kept, 0 with 5%; staggered 0
+     - flipped 2,929 after 6 iterations; staggered 4 after 43 to 51 iterations (full pass 4: 24 after 47)
+     - not read
+     - 54.0% floorplan
+   * - full pass 6
+     - ``dse_top``
+     - link word select copies, 4 um M9 with M8 over the partitions, two ECO rounds; routed, ECO, GDS, sign-off, drc, flat timing
+     - +39.0 placement, +12.1 after the tree, +51.1 global route, -16.4 extracted before the first ECO round, -1.5 before the second, +1.2 final, passes at sign-off, -28.1 flat
+     - 0 final, -903.4 flat
+     - +8.5 after the tree (2,736 buffers), +5.7 global route, +3.5 final, passes at sign-off, -1.7 flat at SS, -6.8 flat at FF
+     - 0
+     - 0 after routing, 1 after the first ECO round, 2 after the second (sign-off routing fails on both)
+     - 5,303 own
+     - 80.5% with partitions
 
-Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the five full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
+Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the six full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
