@@ -578,12 +578,12 @@ Filter M3, fourth and fifth attempts
 
 With the lower row buffers flipped upside down, so that every read-data face opened onto the gap between the pairs and every write side faced its lane's ``dec_`` pins, global routing overflowed by 4 in the channel between the lower pair (x 15 to 30 um, y 75 to 85 um) with 12% of M3 kept, and by none with 5%. Detailed routing then went from 18,914 violations after the first iteration to 2,929 after the sixth, behind full pass 5's course (1,168). A run of its first five iterations with a marker report (route_drc of that run) put 2,929 markers within x 5 to 30 um and y 60 to 90 um, 1,852 of them on M3: the whole channel between the lower pair, and no longer only lane 0's read-data face. The markers follow the channel, not the pins that face it. Every wire from the filter's upper half to the 466 south pins (x 2 to 31 um) passes below the middle, and the lower pair narrows that band from both sides to 21 um over the same 34 um of height, while the upper pair has only the upper quarter's wires to pass.
 
-The flip was withdrawn and lane 0's buffer now stands one buffer height lower than lane 2's (flow/macros.tcl), at y 28.9 to 62.5 um, so that the band below the middle is never narrowed from both sides at once: 29 um or more stay open at every height. Global routing kept 12% of M3 again with no overflow, and setup and hold read +16.2 ps and +6.2 ps after the tree and +10.2 ps and +5.1 ps at global route. Detailed routing went from 15,365 violations after the first iteration to 682 after the fifth, 47 after the 14th, 11 after the 28th and 4 from the 41st on (full pass 4: 1,311, 260 and 101 after the same iterations, and 24 after the 47th). Its stubborn-tile iterations were still running at 4 markers when this was recorded, and the stage had not written its database. The filter's sign-off figures stay those of full pass 1.
+The flip was withdrawn and lane 0's buffer now stands one buffer height lower than lane 2's (flow/macros.tcl), at y 28.9 to 62.5 um, so that the band below the middle is never narrowed from both sides at once: 29 um or more stay open at every height. Global routing kept 12% of M3 again with no overflow, and setup and hold read +16.2 ps and +6.2 ps after the tree and +10.2 ps and +5.1 ps at global route. Detailed routing went from 15,365 violations after the first iteration to 682 after the fifth, 47 after the 14th, 11 after the 28th and 4 from the 41st on (full pass 4: 1,311, 260 and 101 after the same iterations, and 24 after the 47th). The run was stopped after the 51st iteration, still at 4 markers, so the stage wrote no database: its stubborn-tile iterations had slowed to over 15 minutes each on shared cores, and its ECO stage would route every signal net again. The filter's sign-off figures stay those of full pass 1.
 
 What was not done in full pass 6
 --------------------------------
 
-- The lane's and the filter's rebuilds had not finished detailed routing when this was recorded, so neither has a database of this pass, and the top was built against their views of full passes 2 and 1.
+- The lane's rebuild had not finished detailed routing when this was recorded and the filter's was stopped in it, so neither has a database of this pass, and the top was built against their views of full passes 2 and 1.
 - The top's two spacing markers at lane 0's east edge were not repaired. The flow has no stage that repairs markers on the routed database without routing every signal net again.
 - The top's database was synthesized before the lane's link FIFO change. The top's synthesis reads each partition's RTL for its ports and then discards it, but the elaboration advances Yosys's counter of generated names, so the top's netlist depends on the partitions' RTL through its names alone. A rebuild from the committed files therefore gives a top with other names and a different placement.
 - The static drop misses 2% by 0.46% on VSS and 0.02% on VDD. M8 in every gap over the partitions, rather than every other one, is the next step; it could not be judged before routing, since the IR check extracts the routed wires.

@@ -228,12 +228,12 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 52.0% floorplan
    * - full pass 6
      - ``dse_filter``
-     - lower row buffers flipped: detailed routing stopped; lane 0's buffer one height lower: detailed routing, still running when recorded
+     - lower row buffers flipped: detailed routing stopped; lane 0's buffer one height lower: detailed routing stopped after 51 iterations
      - flipped +13.5 global route; staggered +16.2 after the tree, +10.2 global route
      - 0
      - staggered +6.2 after the tree (3,103 buffers), +5.1 global route
      - flipped 4 with 12% of M3 kept, 0 with 5%; staggered 0
-     - flipped 2,929 after 6 iterations; staggered 4 after 43 to 51 iterations (full pass 4: 24 after 47)
+     - flipped 2,929 after 6 iterations; staggered 4 from the 41st to the 51st iteration (full pass 4: 24 after 47)
      - not read
      - 54.0% floorplan
    * - full pass 6

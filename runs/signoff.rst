@@ -272,3 +272,65 @@ Flat timing, full pass 5
 Every partition's and macro group's latency passed. The core reset no longer appears among the worst paths; lane 3's link words follow lane 1's at -54.0 ps.
 
 A second top run of full pass 5 (runs/routing.rst) had only slack, clocks, electrical, ir, routing and grid run on it (build/signoff/top_p5b): routing and grid passed, the VSS drop fell to 4.8%, VDD stayed at 179.0%, setup read -64.2 ps, and port skew and clock slew failed by more than in the first run. Flat timing on it read -180.9 ps setup.
+
+Top, full pass 6
+----------------
+
+``signoff run signoff/dse_top.toml -j 4`` with every check but drc and record (``--only``) on the top's final database and GDS of full pass 6 (build/signoff/top_p6) ended in SIGNOFF FAIL after 29 minutes, with 22 checks passed against the lane's full pass 2 and the filter's full pass 1 views. Lock, placement, size, structure, design, equiv, parasitics, corners, crossings, grid, bench, power, rtl, lvs, constrained, exceptions, sdc, macros, coverage, gatesim, mutants and goals passed; frozen, antenna, rebuilt and faults had nothing to judge. Slack failed only because nothing failed under its pending row any more: setup and hold pass in both modes at every corner, and the row is removed. Mutants caught 27 of 30 on the whole design (90.0%) and 19 of 20 on control, with the rows test's new single-bit rows catching mutant 14. A run of drc alone (build/signoff/top_p6_drc, 76 minutes on shared cores, 234 of the die's 1,170 windows) passed, with the wider M9 straps, the new M8 stripes and their vias; 160,032 markers in 18 rules that stock blocks break too were not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - full pass 5 (first run, second run)
+     - full pass 6
+   * - slack
+     - setup -60.5 ps, -64.2 ps (link words to lanes 1 and 3)
+     - passes
+   * - ir
+     - VSS 46.4%, 4.8%; VDD 178.9%, 179.0%
+     - VSS 2.46% (17.2 mV at ``u_lane1``'s supply pin), VDD 2.02% (14.2 mV at ``u_filter``'s), against 2%
+   * - clocks
+     - port skew 55.4 ps, 71.7 ps; clock slew 128.4 ps, 153.5 ps at TT
+     - port skew 58.5 ps at SS (2 of 575 port registers, ``g_lane[3].u_link.end_queue[19]_reg`` early) against 47.2 ps; clock slew 91.9 ps at TT on ``lane_rst_n[3]_reg/CLK`` (1 pin) against 60 ps
+   * - electrical
+     - slew up to 393 ps at 25 to 29 pins, 430 ps at 9 pins
+     - slew up to 393 ps at ``place4130/A`` (22 pins over at SS, 8 at TT, 26 at FF)
+   * - routing
+     - passes, passes
+     - two metal spacing markers on M4 and M6 between top wires and ``u_lane0``'s obstruction at its east edge
+   * - levels
+     - the partitions' runs of full passes 2 and 1 fail
+     - the same, and both partitions' RTL has changed since
+
+The wider M9 straps and the M8 stripes over the partitions brought the static drop on VDD from 179% to 2.02%, which confirms the cause found for it (runs/routing.rst): the VDD straps over the filter had no bump and no M8 to the channels. Both rails still miss the 2% by a little, at the supply pins of ``u_lane1`` and ``u_filter``. An IR run on the placed database, to try M8 in every gap before routing, was not possible: the check extracts the routed wires and found none.
+
+Figures (report.json): 28,022 cells after synthesis, 28,484 placed, cell area 5,303 um2, wire 470,976 um, 230.0 mW, lines 99.0% and branches 98.5% covered, mutants 90.0% and 95.0%.
+
+The project's scan shift simulation passed on the top's final netlist with the lane's and the filter's (``scripts/scan_shift dse_top``: 63 chains, 0 failing, 970 shift cycles), and ``scripts/check_layout`` found no failure on the final databases (the top's SLVT share 1.0%).
+
+Flat timing, full pass 6
+------------------------
+
+``scripts/flat_timing`` on the top's final netlist and parasitics of full pass 6 with the lane's of full pass 2 and the filter's of full pass 1 ended in FAIL (build/signoff/flat_p6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - full pass 5 (first run)
+     - full pass 6
+   * - setup at SS
+     - -79.0 ps
+     - -28.1 ps, TNS -903.4 ps (``g_lane[1].u_link.g_select[6].word_select[1]_reg`` into lane 1's link FIFO entries)
+   * - hold at SS, FF
+     - -7.7 ps, -6.9 ps
+     - -1.7 ps, -6.8 ps (the filter's ``slot_data`` into the top's output skid buffer)
+   * - top registers from the target latency at SS
+     - +50.9 ps
+     - +43.5 ps (limit 47)
+   * - port registers from their mean at SS
+     - 52.9 ps
+     - 30.7 ps (limit 47)
+
+The flat setup miss is the link word path that passes at the top's sign-off with +1.2 ps against the lane's timing view, continued into the link FIFO entries of the lane's full pass 2 netlist. View and netlist disagree by about 29 ps on it, which has not been examined, and the lane of full pass 6 has not been routed yet. Every latency and the port registers passed at both corners.

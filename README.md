@@ -6,16 +6,16 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. Full pass 5 rebuilt the top against the same partition views with a core reset register for each partition, `scan_en` and `ctrl_clk` fed beyond the filter from the strip, and via arrays within the deck's width and spacing rules. Its sign-off run passed 21 checks and drc on its own (234 of the die's windows): the reset misses, the routing markers and the grid's drc failures of full pass 4 are gone, and setup now misses by 60.5 ps on link words from the strip to lanes 1 and 3, with clock, slew and static drop misses left (runs/signoff.rst). Flat timing reads -79.0 ps setup and -7.7 ps hold. A second top run, with the rows along the partitions' halos cut from placement, brought the static drop on VSS from 46.4% to 4.8% but ended at -64.2 ps setup with a worse port skew, and only part of the sign-off ran on it; its database is the one in build/. The lane's best database is still full pass 2's (sign-off -14.2 ps setup, -1.2 ps hold) and the filter's full pass 1's: three attempts have not made the filter's later passes route clean again, and its markers are now located at the lower row buffers' read-data face. RTL freeze is declared (doc/plan.rst); since then the assertions' reset guard and the reset copies have changed, each for a failing run or report (runs/signoff.rst, runs/routing.rst). `make signoff` has not run end to end. The late change has not started.
+**Status: not signed off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. Full pass 6 copied the link's word select registers for each 16-bit slice of the link word and gave the top 4 um M9 straps and M8 over the partitions. The top, built against the lane's full pass 2 and the filter's full pass 1 views, now meets setup and hold at sign-off (+1.2 ps setup in the flow) and its static drop fell from 179% to 2.02% on VDD and 2.46% on VSS, against 2%. Its sign-off run passed 22 checks and drc passed on its own; routing fails on two spacing markers at lane 0's edge that the second ECO round left, and clocks, electrical, ir and levels stay open (runs/signoff.rst). Flat timing reads -28.1 ps setup and -6.8 ps hold, and the top's latency and port registers now pass. The lane's link FIFO now reads its head through one-hot copies of its read pointer, which took the lane from -254 ps to -50.7 ps at global route; its rebuild was still routing when this was recorded, and the filter's (with lane 0's row buffer moved one height lower, which took its detailed routing to 4 markers) was stopped in detailed routing, so the lane's best database is still full pass 2's and the filter's full pass 1's. RTL freeze is declared (doc/plan.rst); since then four RTL changes have been made, each for a failing run or report. The top's database in build/ was synthesized before the lane's link FIFO change, which reaches the top's netlist only through the generated names of its black box, so `make` builds the top again from synthesis. `make signoff` has not run end to end. The late change has not started.
 
 ## Targets and results
 
-Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 5 (runs/routing.rst, runs/signoff.rst), at SS for setup and at FF and SS for hold, with 5% OCV and the specification's uncertainty. Paths through the macros rest on their typical-only view with a 10% derate, so they are estimates.
+Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 6 (runs/routing.rst, runs/signoff.rst), at SS for setup and at FF and SS for hold, with 5% OCV and the specification's uncertainty. Paths through the macros rest on their typical-only view with a 10% derate, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | lane -14.2 ps at sign-off (full pass 2, 8 of 20,373 endpoints); filter -86.3 ps at sign-off (full pass 1); top -60.5 ps at sign-off (31 endpoints, link words to lanes 1 and 3), flat -79.0 ps | full passes 1, 2 and 5 |
-| hold at SS and FF | no violation | lane -1.2 ps at FF at sign-off (full pass 2, 2 endpoints); filter +10.0 ps at sign-off (full pass 1); top passes at sign-off (+3.3 ps at SS in the flow); flat -7.7 ps at SS and -6.9 ps at FF (the filter's slot outputs into the top's output skid buffer) | full passes 1, 2 and 5 |
+| core clock at SS, 0.63 V, 100 C | 943 ps | lane -14.2 ps at sign-off (full pass 2, 8 of 20,373 endpoints), -50.7 ps at global route in full pass 6; filter -86.3 ps at sign-off (full pass 1); top passes at sign-off (+1.2 ps in the flow), flat -28.1 ps (link words into lane 1's FIFO) | full passes 1, 2 and 6 |
+| hold at SS and FF | no violation | lane -1.2 ps at FF at sign-off (full pass 2, 2 endpoints); filter +10.0 ps at sign-off (full pass 1); top passes at sign-off (+3.5 ps at SS in the flow); flat -1.7 ps at SS and -6.8 ps at FF (the filter's slot outputs into the top's output skid buffer) | full passes 1, 2 and 6 |
 | control clock | 1,886 ps, synchronous | constrained; top `ctrl_clk` paths +240 ps at placement | placement 2 |
 | stream budgets | 330 ps in and out | in SDC; early sign-off passes | CI |
 | AXI4-Lite and `irq` budgets | 1,040 ps | in SDC; early sign-off passes | CI |
@@ -25,16 +25,16 @@ Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 5 
 | starting utilization | lane 52%, filter 54% | 52.0%, 54.0% at floorplan (55%, 57% placed) | placement 2 |
 | channels between partitions | at most 12 um | 10.8 um | placement 2 |
 | SLVT share | at most 35% of cells | lane 529 of 50,508 cells (1.0%) in the final database; 11 cells or fewer per level at placement | full pass 2, placement 2 |
-| static IR drop | 1% per partition, 2% at the top | lane 0.26% at sign-off (full pass 2); filter 0.514% VDD, 0.453% VSS at placement; top 4.8% VSS and 179.0% VDD at sign-off (second top run of full pass 5; 46.4% VSS in the first), with the bumps as sources; the VDD drop lies at the filter's supply pin, over which the top grid has no M8 and no bump strap | full passes 2 and 5, placement 2 |
-| scan chains | at most 1,000 flip-flops, every chain shifts | longest 798 (lane), 842 (filter), 856 (top); shift simulation passes on the final netlists of every level (the top's of full pass 5 with the lane's of full pass 2 and the filter's of full pass 1) | placement 2, full passes 1, 2 and 5 |
+| static IR drop | 1% per partition, 2% at the top | lane 0.26% at sign-off (full pass 2); filter 0.514% VDD, 0.453% VSS at placement; top 2.46% VSS at `u_lane1`'s supply pin and 2.02% VDD at `u_filter`'s at sign-off, with the bumps as sources (full pass 5: 4.8% and 179.0%) | full passes 2 and 6, placement 2 |
+| scan chains | at most 1,000 flip-flops, every chain shifts | longest 798 (lane), 842 (filter), 856 (top); shift simulation passes on the final netlists of every level (the top's of full pass 6 with the lane's of full pass 2 and the filter's of full pass 1) | placement 2, full passes 1, 2 and 6 |
 | planned cells | lane 20,000, filter 22,000, top 12,000 | 41,304, 17,365 (six terms), 16,949 after synthesis, without the load buffers that the flow removes | runs/synthesis.rst |
-| mutants caught | 26 of 30, 14 of 20 | top 26 and 19, lane 29 and 16, filter 28 and 19 | CI |
-| one target latency for every `clk` register | partition registers at the top's mean | flat timing on the final layouts: top registers +50.9 ps from the mean of all `clk` registers at SS (limit 47), port registers within 52.9 ps of their mean (limit 47); at the top's sign-off, port skew 55.4 ps on `clk` at 1 of 576 port registers (71.7 ps at 119 in the second top run) | full pass 5 |
-| sign-off at every level | SIGNOFF PASS | lane SIGNOFF FAIL (slack, clocks, electrical) in full pass 2, its figures recorded; filter SIGNOFF FAIL in full pass 1; top SIGNOFF FAIL in full pass 5 (slack, clocks, electrical, ir, levels; drc passes in a run of its own; record not run) | full passes 1, 2 and 5 |
-| flat timing across both levels | a figure | FAIL: setup -79.0 ps and hold -7.7 ps at SS, hold -6.9 ps at FF (top of full pass 5 with the lane's pass 2 and the filter's pass 1 netlists) | full pass 5 |
+| mutants caught | 26 of 30, 14 of 20 | top 27 and 19, lane 29 and 16, filter 28 and 19 | CI |
+| one target latency for every `clk` register | partition registers at the top's mean | flat timing on the final layouts: top registers +43.5 ps from the mean of all `clk` registers at SS (limit 47), port registers within 30.7 ps of their mean (limit 47); at the top's sign-off, port skew 58.5 ps on `clk` at 2 of 575 port registers | full pass 6 |
+| sign-off at every level | SIGNOFF PASS | lane SIGNOFF FAIL (slack, clocks, electrical) in full pass 2, its figures recorded; filter SIGNOFF FAIL in full pass 1; top SIGNOFF FAIL in full pass 6 (routing, clocks, electrical, ir, levels; drc passes in a run of its own; record not run) | full passes 1, 2 and 6 |
+| flat timing across both levels | a figure | FAIL: setup -28.1 ps and hold -1.7 ps at SS, hold -6.8 ps at FF (top of full pass 6 with the lane's pass 2 and the filter's pass 1 netlists) | full pass 6 |
 | coverage | 90% of lines and branches | top 98.9% and 98.5%, lane 98.1% and 97.3%, filter 100% and 100% | CI |
 
-The sign-off command (`signoff`, installed on the machine) is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The project's own checks in scripts/ cover what it does not measure. The four-state reset simulation passes on the RTL. Scan shift has passed on the final netlists of every level, the layout checks (utilization, channels, SLVT share, macro clocks) pass on the final databases, and flat timing fails on the link words to lanes 1 and 3, on hold from the filter's slot outputs and on the top's latency (runs/signoff.rst).
+The sign-off command (`signoff`, installed on the machine) is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The project's own checks in scripts/ cover what it does not measure. The four-state reset simulation passes on the RTL. Scan shift has passed on the final netlists of every level, the layout checks (utilization, channels, SLVT share, macro clocks) pass on the final databases, and flat timing fails on the link words into lane 1's FIFO and on hold from the filter's slot outputs (runs/signoff.rst).
 
 The lane is 3% over the planned 40,000 cells of its limits (inside the 1.5 times that sign-off allows), mostly because of the 32-word link FIFO that a 16-block index needs. Nothing was padded or cut. Open items stand in signoff/pending.
 
