@@ -218,12 +218,12 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - not read
    * - full pass 6
      - ``dse_lane``
-     - built from synthesis; the first build (decoded read pointer) stopped at global route, the second (read select copies) still in detailed routing when recorded
+     - built from synthesis; the first build (decoded read pointer) stopped at global route, the second (read select copies) killed for memory in detailed routing and started again
      - first build -254.0 global route; second +2.1 after the tree, -50.7 global route
      - first -19,619.8, second -301.8 global route
      - second +8.3 after the tree (1,142 buffers), -17.3 global route
      - 0
-     - second: 140 after 18 iterations, still running
+     - second: 70 after 17 iterations, 118 in the 19th when killed
      - not read
      - 52.0% floorplan
    * - full pass 6

@@ -6,7 +6,7 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. Full pass 6 copied the link's word select registers for each 16-bit slice of the link word and gave the top 4 um M9 straps and M8 over the partitions. The top, built against the lane's full pass 2 and the filter's full pass 1 views, now meets setup and hold at sign-off (+1.2 ps setup in the flow) and its static drop fell from 179% to 2.02% on VDD and 2.46% on VSS, against 2%. Its sign-off run passed 22 checks and drc passed on its own; routing fails on two spacing markers at lane 0's edge that the second ECO round left, and clocks, electrical, ir and levels stay open (runs/signoff.rst). Flat timing reads -28.1 ps setup and -6.8 ps hold, and the top's latency and port registers now pass. The lane's link FIFO now reads its head through one-hot copies of its read pointer, which took the lane from -254 ps to -50.7 ps at global route; its rebuild was still routing when this was recorded, and the filter's (with lane 0's row buffer moved one height lower, which took its detailed routing to 4 markers) was stopped in detailed routing, so the lane's best database is still full pass 2's and the filter's full pass 1's. RTL freeze is declared (doc/plan.rst); since then four RTL changes have been made, each for a failing run or report. The top's database in build/ was synthesized before the lane's link FIFO change, which reaches the top's netlist only through the generated names of its black box, so `make` builds the top again from synthesis. `make signoff` has not run end to end. The late change has not started.
+**Status: not signed off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. Full pass 6 copied the link's word select registers for each 16-bit slice of the link word and gave the top 4 um M9 straps and M8 over the partitions. The top, built against the lane's full pass 2 and the filter's full pass 1 views, now meets setup and hold at sign-off (+1.2 ps setup in the flow) and its static drop fell from 179% to 2.02% on VDD and 2.46% on VSS, against 2%. Its sign-off run passed 22 checks and drc passed on its own; routing fails on two spacing markers at lane 0's edge that the second ECO round left, and clocks, electrical, ir and levels stay open (runs/signoff.rst). Flat timing reads -28.1 ps setup and -6.8 ps hold, and the top's latency and port registers now pass. The lane's link FIFO now reads its head through one-hot copies of its read pointer, which took the lane from -254 ps to -50.7 ps at global route; its rebuild lost its detailed routing to an out-of-memory kill and was routing again when this was recorded, and the filter's (with lane 0's row buffer moved one height lower, which took its detailed routing to 4 markers) was stopped in detailed routing, so the lane's best database is still full pass 2's and the filter's full pass 1's. RTL freeze is declared (doc/plan.rst); since then four RTL changes have been made, each for a failing run or report. The top's database in build/ was synthesized before the lane's link FIFO change, which reaches the top's netlist only through the generated names of its black box, so `make` builds the top again from synthesis. `make signoff` has not run end to end. The late change has not started.
 
 ## Targets and results
 
