@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 LEVELS := dse_lane dse_filter dse_top
 PARTITIONS := dse_lane dse_filter
-STAGES := synth scan floorplan macros pins pdn global place cts grt route eco final gds abstract ir image check
+STAGES := synth scan floorplan macros pins pdn global place cts grt route eco repair final gds abstract ir image check
 
 RTL_ROOT ?= rtl
 SDC_DIR ?= constraints
@@ -75,6 +75,7 @@ cts: $(OUT)/9_cts.odb
 grt: $(OUT)/10_global_route.odb
 route: $(OUT)/11_route.odb
 eco: $(OUT)/12_eco.odb
+repair: $(OUT)/14_repair.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 ir: $(OUT)/reports/ir.txt
@@ -130,8 +131,8 @@ ALIGN_INPUTS := flow/align.tcl
 ALIGN_SETTINGS := ALIGN_BUFFER ALIGN_STEP_PS PARTITION_CLOCK_BUFFER CTS_MACRO_CLUSTERING CTS_SIDES_MASTER CTS_SIDES_CLOCKS
 endif
 CTS_SETTINGS := MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_HELD_MASTERS \
-  CTS_HELD_PIN GATE_CLUSTER_SIZE GATE_CLUSTER_SPAN GATE_MASTER GATE_MACRO_MASTER SETUP_MARGIN_PS HOLD_MARGIN_PS FAST_LIBS SCAN_LATENCY_BAND SCAN_PORT_BUFFER $(ALIGN_SETTINGS)
-ROUTE_SETTINGS := ROUTE_ADJUSTMENT ROUTE_SHADOW_LAYER ROUTE_ITERATIONS ROUTE_SLEW_MARGIN ROUTE_SETUP_MARGIN_PS ROUTE_HOLD_MARGIN_PS ROUTE_HOLD_REPAIR LEAF_ALIGN LEAF_ALIGN_MAX_BUFFERS
+  CTS_HELD_PIN GATE_CLUSTER_SIZE GATE_CLUSTER_SPAN GATE_MASTER GATE_MACRO_MASTER SETUP_MARGIN_PS HOLD_MARGIN_PS FAST_LIBS SCAN_LATENCY_BAND SCAN_PORT_BUFFER $(ALIGN_SETTINGS) CTS_SINK_REACH
+ROUTE_SETTINGS := ROUTE_ADJUSTMENT ROUTE_SHADOW_LAYER ROUTE_SLEW_MARGIN ROUTE_SETUP_MARGIN_PS ROUTE_HOLD_MARGIN_PS ROUTE_HOLD_REPAIR LEAF_ALIGN LEAF_ALIGN_MAX_BUFFERS
 FINAL_SETTINGS := FILL_CELLS RCX_RULES
 GDS_SETTINGS := KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY BLOCK_GDS
 
@@ -163,7 +164,7 @@ $(OUT)/11_route.spef: $(OUT)/stamps/extract
 	$(call run,$(OPENROAD) flow/extract.tcl,extract)
 
 $(OUT)/stamps/eco: FORCE $(OUT)/11_route.odb $(OUT)/11_route.spef
-	$(call stamp,eco,flow/eco.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/11_route.odb $(OUT)/11_route.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS)
+	$(call stamp,eco,flow/eco.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/11_route.odb $(OUT)/11_route.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS)
 $(OUT)/12_eco.odb: $(OUT)/stamps/eco
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 
@@ -174,15 +175,23 @@ $(OUT)/12_eco.spef: $(OUT)/stamps/extract2
 	$(call run,EXTRACT_INPUT=12_eco $(OPENROAD) flow/extract.tcl,extract2)
 
 $(OUT)/stamps/eco2: FORCE $(OUT)/12_eco.odb $(OUT)/12_eco.spef
-	$(call stamp,eco2,flow/eco.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/12_eco.odb $(OUT)/12_eco.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS)
+	$(call stamp,eco2,flow/eco.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/12_eco.odb $(OUT)/12_eco.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS)
 $(OUT)/13_eco2.odb: $(OUT)/stamps/eco2
 	$(call run,ECO_INPUT=12_eco ECO_OUTPUT=13_eco2 ECO_NAME=eco2 $(OPENROAD) flow/eco.tcl,eco2)
 
 ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),13_eco2,12_eco)
-$(OUT)/stamps/final: FORCE $(OUT)/$(ECO_LAST).odb
-	$(call stamp,final,flow/final.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/$(ECO_LAST).odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(FINAL_SETTINGS))
+ECO_LAST_NAME := $(if $(filter 2,$(ECO_ROUNDS)),eco2,eco)
+
+# routing repair: reroutes the nets that the last round's own markers name
+$(OUT)/stamps/repair: FORCE $(OUT)/$(ECO_LAST).odb
+	$(call stamp,repair,flow/repair.tcl $(OPEN_INPUTS) $(OUT)/$(ECO_LAST).odb $(OUT)/reports/$(ECO_LAST_NAME)_drc.rpt $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS REPAIR_ROUNDS REPAIR_ROUTE_ARGS)
+$(OUT)/14_repair.odb: $(OUT)/stamps/repair
+	$(call run,REPAIR_INPUT=$(ECO_LAST) REPAIR_MARKERS=$(ECO_LAST_NAME) $(OPENROAD) flow/repair.tcl,repair)
+
+$(OUT)/stamps/final: FORCE $(OUT)/14_repair.odb
+	$(call stamp,final,flow/final.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/14_repair.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(FINAL_SETTINGS))
 $(OUT)/final.odb: $(OUT)/stamps/final
-	$(call run,FINAL_INPUT=$(ECO_LAST) $(OPENROAD) flow/final.tcl,final)
+	$(call run,FINAL_INPUT=14_repair $(OPENROAD) flow/final.tcl,final)
 
 $(OUT)/stamps/gds: FORCE $(OUT)/final.odb
 	$(call stamp,gds,flow/gds.py $(OUT)/final.def $(BLOCK_LEFS) $(BLOCK_GDS),$(OPEN_SETTINGS) $(GDS_SETTINGS))

@@ -144,6 +144,55 @@ if {[llength $held_pins]} {
   # the port's wire now runs to every partition: buffer it along its length
   repair_clock_nets
 }
+
+# a register that the builder leaves on a branch net far from the net's driver gets a
+# buffer of its own beside it (full pass 6: lane_rst_n[3]_reg hung 133 um from a branch
+# buffer of the top's tree, 91.9 ps of clock slew at TT)
+if {$::env(CTS_SINK_REACH) ne ""} {
+  set reach [expr {round($::env(CTS_SINK_REACH) * [$block getDefUnits])}]
+  set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+  set far {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [sink_location $clock_pin] sink_x sink_y
+    lassign [sink_location $driver] driver_x driver_y
+    if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) > $reach} {
+      lappend far [list $clock_pin $sink_x $sink_y]
+    }
+  }
+  foreach entry $far {
+    lassign $entry clock_pin sink_x sink_y
+    set name [[$clock_pin getInst] getName]
+    set net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $leaf_master clock_reach_[incr reach_count]]
+    set leaf_net [odb::dbNet_create $block clock_reach_${reach_count}_net]
+    $leaf_net setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    $clock_pin connect $leaf_net
+    $buffer setLocation $sink_x $sink_y
+    $buffer setPlacementStatus PLACED
+    puts "clock reach: $name gets [$buffer getName]"
+  }
+  puts "clock reach: [llength $far] registers farther than $::env(CTS_SINK_REACH) um from their clock driver"
+}
 source $::env(FLOW_DIR)/restitch.tcl
 
 # the chains were rewired in the database behind the timer's back, so repair

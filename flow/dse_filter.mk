@@ -44,6 +44,11 @@ export MAX_ROUTING_LAYER := M6
 # for pin access and vias; the global route still has no overflow.
 export ROUTE_ADJUSTMENT := M2 0.2 M3 0.12 M4 0.2 M5 0 M6 0.2
 
+# full pass 7's detailed routing reached 4 markers at its 41st iteration and held them for
+# ten more (each of the large-window iterations took 8 to 19 minutes); the router stops at
+# its 44th and the repair stage reroutes the nets at what is left
+export ROUTE_ITERATIONS := 44
+
 # hold repair on global-route wires with the platform's 20 ps margin added 3,783 buffers, and
 # detailed routing then converged slowly on M3; the ECO stage repairs hold on extracted wires
 export ROUTE_HOLD_MARGIN_PS := 5

@@ -90,6 +90,9 @@ export CTS_SIDES_CLOCKS := clk ctrl_clk
 # the gates' clones are the top's macro sinks: the builder's default clusters four of them
 # across the whole die, so they are clustered like registers
 export CTS_MACRO_CLUSTERING := -macro_clustering_size 16 -macro_clustering_max_diameter 50
+# full pass 6 left lane_rst_n[3]_reg on a branch net 144 um from its driver (91.9 ps of clock
+# slew at TT); the next farthest register was 64 um away and met the slew limit
+export CTS_SINK_REACH := 80
 
 # stream out with the partitions' layouts
 export BLOCK_GDS := build/dse_lane/final.gds build/dse_filter/final.gds

@@ -104,6 +104,9 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets changed"
 if {$rerouted == 0} {
+  # the input's routing stands, and so do its markers, which the repair stage reads
+  file copy -force $out/reports/[dict get {11_route route 12_eco eco} $eco_input]_drc.rpt \
+    $out/reports/${eco_name}_drc.rpt
   save_stage $eco_output.odb
   exit
 }

@@ -107,7 +107,9 @@ if {$::env(PDN_ARRANGEMENT) ne "partition"} {
     }
     set edges [lsort -integer -index 0 $edges]
 
-    # gaps wider than a stripe and its spacing; VSS takes every fourth, VDD the ones between
+    # gaps wider than a stripe and its spacing, VSS and VDD in turn; with every other gap
+    # (full pass 6) the drop read 2.46% on VSS at u_lane1 and 2.02% on VDD at u_filter, most
+    # of it on M8 and M9 between the partitions' M6 to M9 stacks and the bumps' straps
     set gaps {}
     for {set i 1} {$i < [llength $edges]} {incr i} {
       set low [lindex $edges [expr {$i - 1}] 1]
@@ -116,8 +118,8 @@ if {$::env(PDN_ARRANGEMENT) ne "partition"} {
         lappend gaps [expr {($low + $high) / 2}]
       }
     }
-    for {set i 0} {$i < [llength $gaps]} {incr i 2} {
-      set net [$block findNet [expr {$i % 4 ? "VDD" : "VSS"}]]
+    for {set i 0} {$i < [llength $gaps]} {incr i} {
+      set net [$block findNet [expr {$i % 2 ? "VDD" : "VSS"}]]
       set center [lindex $gaps $i]
       set swire [odb::dbSWire_create $net ROUTED]
       set x0 [expr {[$box xMin] + $inset}]

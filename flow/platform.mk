@@ -85,6 +85,8 @@ export CTS_CLUSTER_DIAMETER := 50
 export CTS_MACRO_CLUSTERING :=
 export CTS_HELD_MASTERS :=
 export CTS_HELD_PIN := clk
+# a register farther than this (um) from its clock net's driver after the tree gets a buffer beside it; empty: none
+export CTS_SINK_REACH :=
 # a block whose west and east sinks get trees of their own (none in a partition)
 export CTS_SIDES_MASTER :=
 export CTS_SIDES_CLOCKS := clk
@@ -123,6 +125,11 @@ export ROUTE_ADJUSTMENT := M2-M6 0.15
 # a layer above the top routing layer, given no capacity, where partitions lie below
 export ROUTE_SHADOW_LAYER :=
 export ROUTE_ITERATIONS := 64
+# rounds of the routing repair stage, each on the markers that the one before left; 0 passes
+# the last round's database through with its markers (flow/repair.tcl says why)
+export REPAIR_ROUNDS := 0
+# further options of the repair stage's detailed routing
+export REPAIR_ROUTE_ARGS :=
 export ROUTE_SLEW_MARGIN := 25
 export ROUTE_SETUP_MARGIN_PS := 10
 export ROUTE_HOLD_MARGIN_PS := 20
