@@ -10,6 +10,27 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# a net that still has a port's name after the port moved to another net is written as
+# that port, and its driver then fights the port's own: full pass 7's filter kept the net
+# scan_out[3], which also fed logic, after restitching gave the port a new buffer, and 56
+# registers of its netlist differed from synthesis
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} {
+    continue
+  }
+  set stem "[string map {\[ _ \] _} [$bterm getName]]internal"
+  set name $stem
+  for {set index 1} {[$block findNet $name] ne "NULL"} {incr index} {
+    set name ${stem}_$index
+  }
+  puts "final: net [$net getName] renamed $name, since port [$bterm getName] has another net"
+  $net rename $name
+  incr renamed
+}
+puts "final: $renamed nets renamed off port names"
+
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $out/final.v

@@ -46,7 +46,7 @@ The project needs the installed tools: `signoff` (the project's sign-off), Yosys
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants at every level, the lane's flow through global placement with its checks, early sign-off of every level, and the floorplan and scan check |
 | `make signoff` | every level to GDS and views, the sign-off command at every level (partitions first), and the project's own checks: scan shift through every chain, four-state reset simulation, layout checks and flat timing |
-| `make NAME-STAGE` | one stage of one level (`synth`, `scan`, `floorplan`, `macros`, `pins`, `pdn`, `global`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `abstract`, `ir`, `image`, `check`) |
+| `make NAME-STAGE` | one stage of one level (`synth`, `scan`, `floorplan`, `macros`, `pins`, `pdn`, `global`, `place`, `cts`, `grt`, `route`, `eco`, `repair`, `final`, `gds`, `abstract`, `ir`, `image`, `check`) |
 | `make` | every level to GDS, the partitions' views and the layout pictures |
 | `python3 model/make_cases.py` | regenerates the test cases from the reference model |
 
