@@ -246,5 +246,35 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 0 after routing, 1 after the first ECO round, 2 after the second (sign-off routing fails on both)
      - 5,303 own
      - 80.5% with partitions
+   * - full pass 7
+     - ``dse_lane``
+     - full pass 6's build routed from its global route, the first of two ECO rounds (``ECO_ROUNDS=1`` given to make), GDS, views, sign-off
+     - +2.1 after the tree, -50.7 global route, -56.0 extracted, -72.0 final, -77.4 at sign-off
+     - -301.8 global route, -529.8 extracted, -1,730.6 final, -1.93 ns at sign-off
+     - +8.3 after the tree, -17.3 global route, -25.4 extracted, +6.8 final, +6.2 at sign-off
+     - 0
+     - 0 after routing (36 iterations) and after the ECO round
+     - 8,715
+     - 61.5% (sign-off)
+   * - full pass 7
+     - ``dse_filter``
+     - full pass 6's staggered build routed (stopped after 45 iterations), one ECO round, GDS, views, sign-off
+     - +16.2 after the tree, +10.2 global route, -72.4 extracted, -84.1 final, -104.1 at sign-off
+     - -1,693.8 extracted, -6,451.7 final, -10.3 ns at sign-off
+     - +6.2 after the tree, +5.1 global route, -6.0 extracted, +6.3 final, +5.8 at sign-off
+     - 0
+     - 4 after routing, 3 after the ECO round (sign-off routing fails on the 3)
+     - 3,764
+     - 64.8% (sign-off)
+   * - full pass 7
+     - ``dse_top``
+     - from synthesis, M8 in every gap, clock reach buffers, against the lane's full pass 2 and the filter's full pass 1 views; routed, two ECO rounds, GDS, sign-off
+     - +20.5 placement, +9.9 after the tree, +18.5 global route, -23.0 extracted before the first ECO round, -6.2 before the second, -8.0 final, -8.0 at sign-off
+     - -8.0 final
+     - +7.5 after the tree (2,408 buffers), +8.7 global route, +5.1 final, -1.4 at sign-off (FF)
+     - 0
+     - 1 after routing, 0 after the first ECO round, 1 after the second (sign-off routing fails on it)
+     - 5,320 own
+     - 80.5% with partitions
 
-Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the six full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
+Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the seven full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.

@@ -334,3 +334,116 @@ Flat timing, full pass 6
      - 30.7 ps (limit 47)
 
 The flat setup miss is the link word path that passes at the top's sign-off with +1.2 ps against the lane's timing view, continued into the link FIFO entries of the lane's full pass 2 netlist. View and netlist disagree by about 29 ps on it, which has not been examined, and the lane of full pass 6 has not been routed yet. Every latency and the port registers passed at both corners.
+
+Filter, full pass 7
+-------------------
+
+``signoff run`` with every check on the filter's final database, GDS and netlist of full pass 7 (its configuration with the files of that build, build/signoff/dse_filter_p7) ended in SIGNOFF FAIL after 16 minutes, with 24 checks passed, among them drc, lvs, equiv, rtl, structure, gatesim, ir, clocks, crossings, bench, coverage (100% of lines and branches) and mutants (93.3% on the whole design, 95.0% on control). A first run on the netlist written before the final stage's port name fix failed equiv, rtl and structure (runs/routing.rst) and was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - full pass 1
+     - full pass 7
+   * - slack
+     - setup -86.3 ps (``slot_ready`` to a slot-gate enable, 4 endpoints)
+     - setup -104.1 ps at SS (``rst_n`` to ``g_lane[2].u_lane.status_wait[3]_reg``, 209 of 10,720 endpoints, TNS -10.3 ns); hold +5.8 ps
+   * - electrical
+     - 388 ps at the SRAM gates' clock pins; 22 ports without buffers
+     - 323.9 ps at the test enable of ``u_status_skid_gate.u_icg`` and two of its clones, against 320 ps
+   * - routing
+     - passes
+     - three M3 spacing markers against the strap via stacks above lane 0's row buffer
+   * - record
+     - recorded
+     - power 43.8 mW against 42.2, wire 233,108 um against 223,870, 22,248 timed endpoints against 21,774, each just outside the record's 2%; the record of full pass 1 was not replaced
+   * - clocks
+     - passes
+     - passes (clock slew 53.1 ps at TT, port skew 20.5 ps)
+
+The filter's own slack and electrical rows now give this run's figures; its routing miss is a new row. Figures (report.json): 26,401 cells after synthesis, 23,935 placed, cell area 3,764 um2, utilization 64.8%, wire 233,108 um, 43.8 mW.
+
+Top, full pass 7
+----------------
+
+``signoff run signoff/dse_top.toml -j 4`` with every check but ir, drc and record (``--only``) on the top's final database of full pass 7 (build/signoff/top_p7) ended in SIGNOFF FAIL after 26 minutes with 22 checks passed, against the lane's full pass 2 and the filter's full pass 1 views. Lock, placement, size, structure, design, equiv, crossings, parasitics, corners, grid, power, rtl, constrained, exceptions, sdc, macros, coverage, bench, lvs, gatesim, mutants (27 of 30 on the whole design, 19 of 20 on control) and goals passed. ``ir`` was left out of the list by mistake and ran on its own (build/signoff/top_p7_ir): it passed, and failed only on its pending row, which is now removed. drc and record did not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - full pass 6
+     - full pass 7
+   * - slack
+     - passes
+     - setup -8.0 ps at SS (``reg_addr[9]_reg`` to ``u_regs.rsp_top_rdata[6]_reg``, 1 endpoint); hold -1.4 ps at FF (``scan_in[55]`` to ``reg_addr[4]_reg/SI``, 9 endpoints)
+   * - ir
+     - VSS 2.46%, VDD 2.02%
+     - passes: VSS 1.92% (13.5 mV at ``u_lane1``'s supply pin), VDD 1.66% (11.6 mV at ``u_lane3``'s)
+   * - clocks
+     - port skew 58.5 ps at SS (2 registers); clock slew 91.9 ps at TT
+     - port skew 72.1 ps at SS (27 of 575 port registers, ``g_lane[1].u_link.end_queue[62]_reg`` late) and 55.1 ps at TT (2), against 47.2 ps; clock slew passes (49.0 ps)
+   * - electrical
+     - 22 pins over 320 ps at SS, worst 393 ps
+     - 16 pins at SS, 14 at TT, 17 at FF, worst ``wire8587/A`` 377 ps
+   * - routing
+     - two markers at ``u_lane0``'s east edge
+     - one marker on M2 at ``u_filter``'s edge (x 241.30 um, y 47.75 um)
+   * - levels
+     - the partitions' runs of full passes 2 and 1 fail
+     - the same (the levels check reads build/signoff/dse_lane and build/signoff/dse_filter, which still hold those runs)
+
+Every M8 gap over the partitions now carries a stripe, and both rails meet the 2% share at the top's sign-off for the first time. The clock slew miss at ``lane_rst_n[3]_reg`` is gone, but this top's tree differs throughout, so the clock reach buffer (which served ``reg_addr[8]_reg`` here) is not shown to be the cause. Slack, which passed in full pass 6, misses by 8.0 ps on one register read path whose launching register is clocked 164 ps after its capture register, and by 1.4 ps of hold on scan inputs at FF; port skew grew. Figures (report.json): 28,013 cells after synthesis, 28,152 placed, cell area 5,320 um2, wire 479,437 um, 230.0 mW, lines 99.0% and branches 98.5% covered, mutants 90.0% and 95.0%.
+
+Flat timing, full pass 7
+------------------------
+
+``scripts/flat_timing`` on the top's final netlist and parasitics of full pass 7 with the lane's of full pass 2 and the filter's of full pass 1 ended in FAIL after 3 minutes, the two corners side by side (build/signoff/flat_p7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - full pass 6
+     - full pass 7
+   * - setup at SS
+     - -28.1 ps, TNS -903.4 ps
+     - -12.3 ps, TNS -330.8 ps (``g_lane[1].u_link.end_go_reg`` to clock gate clones of lane 1's link FIFO entries; ``reg_addr[9]_reg`` to the filter's term clock gates at -3.9 ps)
+   * - hold at SS, FF
+     - -1.7 ps, -6.8 ps
+     - -12.7 ps (TNS -16.3 ps), -8.0 ps (TNS -161.1 ps); across a partition's edge the worst is the filter's ``slot_data`` into the top's output skid buffer, -2.0 ps at FF
+   * - top registers from the target latency at SS
+     - +43.5 ps
+     - +45.7 ps (limit 47)
+   * - port registers from their mean at SS
+     - 30.7 ps
+     - 35.0 ps (limit 47)
+
+The script names the worst paths across a partition's edge only; the path of the -12.7 ps hold miss at SS lies within one level and was not read out.
+
+Lane, full pass 7
+-----------------
+
+``signoff run`` with every check on the lane's final database, GDS and netlist of full pass 7 (its configuration with the files of that build, build/signoff/dse_lane_p7), finished from the first of its two ECO rounds (runs/routing.rst). It ended in SIGNOFF FAIL after 25 minutes with 24 checks passed, among them drc, lvs, equiv, rtl, structure, gatesim, routing, ir, crossings, bench, coverage (98.1% of lines, 97.3% of branches) and mutants (29 of 30 on the whole design, 16 of 20 on control). Slack, clocks and electrical are open under their rows, and record fails against full pass 2's figures: 58,271 cells after synthesis against 56,870 (the read select copies), cell area 8,715 um2 against 8,304, wire 525,218 um against 506,610, 44.7 mW against 43.3, 42,046 timed endpoints against 40,948, and setup; the record was not replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - full pass 2
+     - full pass 7
+   * - slack
+     - setup -14.2 ps (``u_link_fifo.read_index[2]`` to a parser slot word, 8 endpoints); hold -1.2 ps at FF
+     - setup -77.4 ps at SS (``u_parser.pointer_hot[11]_reg`` to a clock gate clone of the link FIFO's read select copies, 68 of 20,922 endpoints, TNS -1.93 ns); hold passes
+   * - electrical
+     - up to 431 ps at the link FIFO gate clones' test enables, 136 pins at SS
+     - 62 pins over 320 ps at SS, worst ``_067341_/B2`` at 502 ps
+   * - clocks
+     - 146 ps of clock slew at three link FIFO entry flops at TT
+     - port skew 83.8 ps at SS (8 of 5,367 port registers, ``u_link_fifo.entries[164]_reg`` late) and 59.4 ps at TT, against 47.2 ps; clock slew 92.8 ps at TT on ``u_copy_select.held[0][8]_reg/CLK`` (14 pins) against 60 ps
+   * - routing
+     - passes
+     - passes (0 markers)
+
+Figures (report.json): 58,271 cells after synthesis, 52,897 placed, cell area 8,715 um2, utilization 61.5%, wire 525,218 um, 44.7 mW. This is the lane's first full sign-off run since full pass 2, and its first with the link FIFO's read select copies.

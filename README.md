@@ -6,7 +6,7 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. Full pass 6 copied the link's word select registers for each 16-bit slice of the link word and gave the top 4 um M9 straps and M8 over the partitions. The top, built against the lane's full pass 2 and the filter's full pass 1 views, now meets setup and hold at sign-off (+1.2 ps setup in the flow) and its static drop fell from 179% to 2.02% on VDD and 2.46% on VSS, against 2%. Its sign-off run passed 22 checks and drc passed on its own; routing fails on two spacing markers at lane 0's edge that the second ECO round left, and clocks, electrical, ir and levels stay open (runs/signoff.rst). Flat timing reads -28.1 ps setup and -6.8 ps hold, and the top's latency and port registers now pass. The lane's link FIFO now reads its head through one-hot copies of its read pointer, which took the lane from -254 ps to -50.7 ps at global route; its rebuild lost its detailed routing to an out-of-memory kill and was routing again when this was recorded, and the filter's (with lane 0's row buffer moved one height lower, which took its detailed routing to 4 markers) was stopped in detailed routing, so the lane's best database is still full pass 2's and the filter's full pass 1's. RTL freeze is declared (doc/plan.rst); since then four RTL changes have been made, each for a failing run or report. The top's database in build/ was synthesized before the lane's link FIFO change, which reaches the top's netlist only through the generated names of its black box, so `make` builds the top again from synthesis. `make signoff` has not run end to end. The late change has not started.
+**Status: not signed off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds, a routing repair stage (off), fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. Full pass 7 finished the lane and the filter with the RTL of full pass 6 and built the top again from synthesis, with M8 in every gap over the partitions and a clock buffer beside registers far from their tree. The top, built against the lane's full pass 2 and the filter's full pass 1 views, now meets the static drop at sign-off (1.92% VSS, 1.66% VDD against 2%) and its clock slew; it misses setup by 8.0 ps on one register read path and hold by 1.4 ps at FF on 9 scan inputs, and routing (one marker at the filter's edge), clocks (port skew 72.1 ps) and electrical stay open. The filter is routed with 3 markers left against strap via stacks and misses setup by 104.1 ps on its synchronous reset's fan-out after one ECO round; the lane is routed clean and misses setup by 77.4 ps at sign-off after one of its two ECO rounds, which did not fit in the session (runs/signoff.rst). A netlist fault was found and fixed: the final stage wrote a net that kept a scan port's name as that port, which broke the filter's netlist (not its database). Flat timing reads -12.3 ps setup and -12.7 ps hold. RTL freeze is declared (doc/plan.rst); four RTL changes have been made since, each for a failing run or report. `make signoff` has not run end to end. The late change has not started.
 
 ## Targets and results
 
@@ -25,13 +25,13 @@ Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 6 
 | starting utilization | lane 52%, filter 54% | 52.0%, 54.0% at floorplan (55%, 57% placed) | placement 2 |
 | channels between partitions | at most 12 um | 10.8 um | placement 2 |
 | SLVT share | at most 35% of cells | lane 529 of 50,508 cells (1.0%) in the final database; 11 cells or fewer per level at placement | full pass 2, placement 2 |
-| static IR drop | 1% per partition, 2% at the top | lane 0.26% at sign-off (full pass 2); filter 0.514% VDD, 0.453% VSS at placement; top 2.46% VSS at `u_lane1`'s supply pin and 2.02% VDD at `u_filter`'s at sign-off, with the bumps as sources (full pass 5: 4.8% and 179.0%) | full passes 2 and 6, placement 2 |
+| static IR drop | 1% per partition, 2% at the top | lane 0.26% at sign-off (full pass 2); filter 0.514% VDD, 0.453% VSS at placement; top 1.92% VSS at `u_lane1`'s supply pin and 1.66% VDD at `u_lane3`'s at sign-off, with the bumps as sources (full pass 6: 2.46% and 2.02%); filter passes at sign-off (full pass 7) | full passes 2 and 7, placement 2 |
 | scan chains | at most 1,000 flip-flops, every chain shifts | longest 798 (lane), 842 (filter), 856 (top); shift simulation passes on the final netlists of every level (the top's of full pass 6 with the lane's of full pass 2 and the filter's of full pass 1) | placement 2, full passes 1, 2 and 6 |
 | planned cells | lane 20,000, filter 22,000, top 12,000 | 41,304, 17,365 (six terms), 16,949 after synthesis, without the load buffers that the flow removes | runs/synthesis.rst |
 | mutants caught | 26 of 30, 14 of 20 | top 27 and 19, lane 29 and 16, filter 28 and 19 | CI |
-| one target latency for every `clk` register | partition registers at the top's mean | flat timing on the final layouts: top registers +43.5 ps from the mean of all `clk` registers at SS (limit 47), port registers within 30.7 ps of their mean (limit 47); at the top's sign-off, port skew 58.5 ps on `clk` at 2 of 575 port registers | full pass 6 |
-| sign-off at every level | SIGNOFF PASS | lane SIGNOFF FAIL (slack, clocks, electrical) in full pass 2, its figures recorded; filter SIGNOFF FAIL in full pass 1; top SIGNOFF FAIL in full pass 6 (routing, clocks, electrical, ir, levels; drc passes in a run of its own; record not run) | full passes 1, 2 and 6 |
-| flat timing across both levels | a figure | FAIL: setup -28.1 ps and hold -1.7 ps at SS, hold -6.8 ps at FF (top of full pass 6 with the lane's pass 2 and the filter's pass 1 netlists) | full pass 6 |
+| one target latency for every `clk` register | partition registers at the top's mean | flat timing on the final layouts: top registers +45.7 ps from the mean of all `clk` registers at SS (limit 47), port registers within 35.0 ps of their mean (limit 47); at the top's sign-off, port skew 72.1 ps on `clk` at 27 of 575 port registers | full pass 7 |
+| sign-off at every level | SIGNOFF PASS | full pass 7: lane SIGNOFF FAIL (record; slack -77.4 ps, clocks and electrical open; drc, lvs, equiv, routing and ir pass); filter SIGNOFF FAIL (routing: 3 markers; record; slack -104.1 ps and electrical open); top SIGNOFF FAIL (slack -8.0 ps; routing, clocks, electrical and levels open; ir passes in a run of its own; drc and record not run) | full pass 7 |
+| flat timing across both levels | a figure | FAIL: setup -12.3 ps and hold -12.7 ps at SS, hold -8.0 ps at FF (top of full pass 7 with the lane's pass 2 and the filter's pass 1 netlists) | full pass 7 |
 | coverage | 90% of lines and branches | top 98.9% and 98.5%, lane 98.1% and 97.3%, filter 100% and 100% | CI |
 
 The sign-off command (`signoff`, installed on the machine) is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The project's own checks in scripts/ cover what it does not measure. The four-state reset simulation passes on the RTL. Scan shift has passed on the final netlists of every level, the layout checks (utilization, channels, SLVT share, macro clocks) pass on the final databases, and flat timing fails on the link words into lane 1's FIFO and on hold from the filter's slot outputs (runs/signoff.rst).
