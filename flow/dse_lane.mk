@@ -23,10 +23,14 @@ export PIN_ARRANGEMENT := lane
 export PIN_LAYER_HOR := M4
 export PIN_LAYER_VER := M5
 
-# clock leaves: a leaf of full pass 7 spread its 20 registers over 41 um, and those 17 to
-# 25 um from the buffer saw 102 ps of clock slew at SS and 92.8 ps at TT against 60 ps;
-# a leaf's registers stay within 30 um
-export CTS_CLUSTER_DIAMETER := 30
+# clock leaves: full pass 8 bounded each leaf to 30 um (a leaf of full pass 7 spread its 20
+# registers over 41 um, and those 17 to 25 um from the buffer saw 92.8 ps of clock slew at
+# TT against 60 ps) and sized scan flops from the tree on; its detailed routing stood at 221
+# violations after 21 iterations and 3 h 10 min, where full pass 7's tree routed clean in 35.
+# The lane keeps full pass 7's tree and placement; the ECO stage splits leaves over the slew
+# limit on extracted wires and sizes scan flops
+export LATE_SIZING_CELLS :=
+export ECO_SIZING_CELLS := SDFH*
 
 # power grid
 export PDN_ARRANGEMENT := partition
@@ -45,11 +49,10 @@ export MAX_ROUTING_LAYER := M6
 # extracted wires, so this stage keeps a small margin
 export ROUTE_HOLD_MARGIN_PS := 5
 
-# one ECO round: a second one (full pass 2 asked for it, after one round missed setup by
-# 14 ps) runs longer than an hour and gains little, as each round reroutes every wire:
-# full pass 7's first round went from -56.0 ps of setup on the routed wires to -72.0 ps
-# on its own rerouted wires
-export ECO_ROUNDS := 1
+# two ECO rounds: full pass 7's first round, which routed every wire again, went from
+# -56.0 ps of setup on the routed wires to -72.0 ps on its own new wires, and a second round
+# ran longer than an hour; the ECO stage now routes again only the nets that it touched
+export ECO_ROUNDS := 2
 
 # ECO hold margin: 20 ps found 6,331 endpoints, mostly link FIFO scan inputs, and added
 # 5,982 hold buffers whose full reroute had not converged after an hour (full pass 3)

@@ -6,6 +6,11 @@ set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "11_ro
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "12_eco"}]
 set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
 load_stage $eco_input.odb
+# cells that the stages before keep out of use and the ECO may size to (a level that sizes
+# them from the tree on has them in LATE_SIZING_CELLS)
+if {$::env(ECO_SIZING_CELLS) ne ""} {
+  unset_dont_use $::env(ECO_SIZING_CELLS)
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 foreach corner $repair_corners {
@@ -243,6 +248,10 @@ set split_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set splits [split_slow_nets $block $split_master 0 0]
 set splits [split_slow_nets $block $split_master $splits 1]
 puts "slew split: $splits nets"
+if {$::env(ECO_CLOCK_SLEW_PS) ne ""} {
+  source $::env(FLOW_DIR)/clock_split.tcl
+  puts "clock split: [clock_split $block $::env(ECO_CLOCK_SLEW_PS) $out/reports/${eco_name}_clock_split.txt] leaves"
+}
 global_connect
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) -repair_tns 100
@@ -298,18 +307,132 @@ if {$rerouted == 0} {
   exit
 }
 
-# new cells land on wires already routed over their sites, and an incremental route
-# did not clear the shorts; every signal wire goes and the router starts again from
-# the updated guides
+# the router works from the updated guides; with ECO_REROUTE = all every signal wire
+# goes and the router starts again (full pass 8: 80 minutes for the lane's round); with
+# touched, the wires of changed nets go, and so do the wires of any net whose M1 or M2
+# shapes or V1 and V2 vias cross a new or resized cell, since the router did not clear
+# the shorts where new cells landed on routed wires (the first full pass: 54 to 249 shorts
+# after 20 passes when only changed nets were routed again)
 global_route -end_incremental -congestion_report_file $out/reports/congestion_$eco_name.rpt
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc crossing_nets {block moved} {
+  set bin 4000
+  set margin 40
+  set cells [dict create]
+  foreach name $moved {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set xl [expr {[$box xMin] - $margin}]
+    set yl [expr {[$box yMin] - $margin}]
+    set xh [expr {[$box xMax] + $margin}]
+    set yh [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$xl / $bin}]} {$bx <= $xh / $bin} {incr bx} {
+      for {set by [expr {$yl / $bin}]} {$by <= $yh / $bin} {incr by} {
+        dict lappend cells "$bx,$by" [list $xl $yl $xh $yh]
+      }
+    }
   }
+  set layers {M1 M2}
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit 0
+    $path_itr begin [$net getWire]
+    while {!$hit && [$path_itr getNextPath $path]} {
+      while {!$hit && [$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {$via eq "NULL" || [lsearch -exact $layers [[$via getBottomLayer] getName]] < 0} {
+            continue
+          }
+        } elseif {[lsearch -exact $layers [[$shape getTechLayer] getName]] < 0} {
+          continue
+        }
+        set xl [$shape xMin]
+        set yl [$shape yMin]
+        set xh [$shape xMax]
+        set yh [$shape yMax]
+        for {set bx [expr {$xl / $bin}]} {!$hit && $bx <= $xh / $bin} {incr bx} {
+          for {set by [expr {$yl / $bin}]} {!$hit && $by <= $yh / $bin} {incr by} {
+            if {![dict exists $cells "$bx,$by"]} {
+              continue
+            }
+            foreach cell [dict get $cells "$bx,$by"] {
+              lassign $cell cxl cyl cxh cyh
+              if {$xl < $cxh && $xh > $cxl && $yl < $cyh && $yh > $cyl} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+# the incremental global route has already taken the wires of the nets that it routed again
+set reroute [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {$::env(ECO_REROUTE) eq "all" || ![dict exists $before $name] || [dict get $before $name] ne [signature $net]} {
+    dict set reroute $name 1
+  }
+}
+if {$::env(ECO_REROUTE) eq "touched"} {
+  set changed_wires [dict size $reroute]
+  foreach name [crossing_nets $block $moved] {
+    dict set reroute $name 1
+  }
+  puts "eco: wires of [dict size $reroute] nets go ($changed_wires changed nets still wired, the rest crossing [llength $moved] new or resized cells)"
+} elseif {$::env(ECO_REROUTE) ne "all"} {
+  error "ECO_REROUTE is '$::env(ECO_REROUTE)', not all or touched"
+}
+foreach name [dict keys $reroute] {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $out/reports/${eco_name}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# the router can find a pin of a net whose wires stand without access, and then stops
+# (DRT-1231); that instance's nets lose their wires too, and the router starts again
+for {set attempt 1} {1} {incr attempt} {
+  set route_log ""
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $out/reports/${eco_name}_drc.rpt \
+      -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]} message]} {
+    break
+  }
+  if {$attempt >= 10 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} "$route_log $message" -> inst_name pin_name]} {
+    error $message
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: routing again without the wires at [$inst getName]"
+}
 check_antennas -report_file $out/reports/${eco_name}_antennas.txt
 
 save_stage $eco_output.odb

@@ -143,6 +143,13 @@ export ROUTE_WIRE_LIMIT :=
 # slew margin of the ECO stage's repair in percent: with 10, the full reroute left scan
 # enables of the filter's clock gate clones at 324 ps against 320 (full pass 7)
 export ECO_SLEW_MARGIN := 20
+# ECO reroute: touched (changed nets and nets crossing new or resized cells) or all
+export ECO_REROUTE := touched
+# cells freed for sizing from the ECO stage on, beside LATE_SIZING_CELLS
+export ECO_SIZING_CELLS :=
+# clock pins over this slew (ps, worst loaded corner) on extracted wires get their leaf split
+# in the ECO stage (flow/clock_split.tcl); sign-off's clock slew limit is 60 ps at typical
+export ECO_CLOCK_SLEW_PS := 55
 export ROUTE_SETUP_MARGIN_PS := 10
 export ROUTE_HOLD_MARGIN_PS := 20
 # hold repair in the route and ECO stages
