@@ -19,6 +19,70 @@ if {$::env(ROUTE_SHADOW_LAYER) ne ""} {
     -clock $::env(MIN_CLOCK_LAYER)-$::env(ROUTE_SHADOW_LAYER)
   set_global_routing_layer_adjustment $::env(ROUTE_SHADOW_LAYER) 1.0
 }
+# at the top, a partition's obstruction is one wide shape on each of its layers, which asks
+# 0.072 um of its neighbours on M4 to M6 where a minimum wire asks 0.032; the router left such
+# markers at partition edges in every top run of full passes 3 to 7. Strips of
+# PARTITION_KEEPOUT um along each edge, on the partition's obstructed layers except those
+# with its pins on that edge, keep top wires off them.
+if {$::env(PARTITION_KEEPOUT) ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set width [expr {round($::env(PARTITION_KEEPOUT) * $dbu)}]
+  set strips 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $::env(CTS_HELD_MASTERS) [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set xl [$box xMin]
+    set yl [$box yMin]
+    set xh [$box xMax]
+    set yh [$box yMax]
+    set obstructed {}
+    foreach obs [[$inst getMaster] getObstructions] {
+      set layer [$obs getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        lappend obstructed [$layer getName]
+      }
+    }
+    set pin_layers [dict create west {} east {} south {} north {}]
+    foreach iterm [$inst getITerms] {
+      if {[lsearch -exact {POWER GROUND} [$iterm getSigType]] >= 0} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set edges {}
+      if {[$pin_box xMin] <= $xl + $width} { lappend edges west }
+      if {[$pin_box xMax] >= $xh - $width} { lappend edges east }
+      if {[$pin_box yMin] <= $yl + $width} { lappend edges south }
+      if {[$pin_box yMax] >= $yh - $width} { lappend edges north }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          foreach edge $edges {
+            dict lappend pin_layers $edge [[$geometry getTechLayer] getName]
+          }
+        }
+      }
+    }
+    set sides [dict create \
+      west [list [expr {$xl - $width}] $yl $xl $yh] \
+      east [list $xh $yl [expr {$xh + $width}] $yh] \
+      south [list [expr {$xl - $width}] [expr {$yl - $width}] [expr {$xh + $width}] $yl] \
+      north [list [expr {$xl - $width}] $yh [expr {$xh + $width}] [expr {$yh + $width}]]]
+    foreach edge {west east south north} {
+      foreach layer_name [lsort -unique $obstructed] {
+        if {[lsearch -exact [dict get $pin_layers $edge] $layer_name] >= 0} {
+          continue
+        }
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        odb::dbObstruction_create $block $layer {*}[dict get $sides $edge]
+        incr strips
+      }
+    }
+    puts "keep-out: [$inst getName] obstructs [lsort -unique $obstructed]; pins on the west [lsort -unique [dict get $pin_layers west]], east [lsort -unique [dict get $pin_layers east]], south [lsort -unique [dict get $pin_layers south]], north [lsort -unique [dict get $pin_layers north]]"
+  }
+  puts "keep-out: $strips strips of $::env(PARTITION_KEEPOUT) um"
+}
 pin_access
 global_route -congestion_report_file $out/reports/congestion.rpt
 

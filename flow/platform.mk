@@ -145,6 +145,8 @@ export ROUTE_WIRE_LIMIT :=
 export ECO_SLEW_MARGIN := 20
 # ECO reroute: touched (changed nets and nets crossing new or resized cells) or all
 export ECO_REROUTE := touched
+# routing keep-out along partition edges at the top (um; empty for none)
+export PARTITION_KEEPOUT :=
 # cells freed for sizing from the ECO stage on, beside LATE_SIZING_CELLS
 export ECO_SIZING_CELLS :=
 # clock pins over this slew (ps, worst loaded corner) on extracted wires get their leaf split
