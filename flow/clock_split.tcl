@@ -78,8 +78,11 @@ proc clock_split {block limit report} {
       incr y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     incr splits
-    set twin [odb::dbInst_create $block [$driver_inst getMaster] clock_split_$splits]
-    set twin_net [odb::dbNet_create $block clock_split_${splits}_net]
+    set twin [odb::dbInst_create $block [$driver_inst getMaster] ${::split_prefix}clock_split_$splits]
+    set twin_net [odb::dbNet_create $block ${::split_prefix}clock_split_${splits}_net]
+    if {$twin eq "NULL" || $twin_net eq "NULL"} {
+      error "clock split: ${::split_prefix}clock_split_$splits exists"
+    }
     $twin_net setSigType CLOCK
     foreach iterm [$driver_inst getITerms] {
       set name [[$iterm getMTerm] getName]

@@ -5,6 +5,9 @@ source $::env(FLOW_DIR)/setup.tcl
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "11_route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "12_eco"}]
 set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+# cells that a round adds are named after it from the second round on, since a second
+# round meets the first one's cells
+set split_prefix [expr {$eco_name eq "eco" ? "" : "${eco_name}_"}]
 load_stage $eco_input.odb
 # cells that the stages before keep out of use and the ECO may size to (a level that sizes
 # them from the tree on has them in LATE_SIZING_CELLS)
@@ -182,6 +185,13 @@ proc split_slow_nets {block master first beside_driver} {
       continue
     }
     set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+      # a bus pin of a macro comes escaped in the report (full pass 9's lane, second round)
+      set iterm [$inst findITerm [string map {\\[ [ \\] ]} [string range $pin_name [expr {$slash + 1}] end]]]
+    }
+    if {$iterm eq "NULL"} {
+      error "slew split: no pin [string range $pin_name [expr {$slash + 1}] end] on [$inst getName]"
+    }
     if {[$iterm getNet] ne "NULL"} {
       dict lappend slow_pins [[$iterm getNet] getName] $iterm
     }
@@ -228,8 +238,11 @@ proc split_slow_nets {block master first beside_driver} {
       set y $driver_y
     }
     incr splits
-    set buffer [odb::dbInst_create $block $master slew_split_$splits]
-    set split_net [odb::dbNet_create $block slew_split_${splits}_net]
+    set buffer [odb::dbInst_create $block $master ${::split_prefix}slew_split_$splits]
+    set split_net [odb::dbNet_create $block ${::split_prefix}slew_split_${splits}_net]
+    if {$buffer eq "NULL" || $split_net eq "NULL"} {
+      error "slew split: ${::split_prefix}slew_split_$splits exists"
+    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $split_net
     foreach iterm $loads {
