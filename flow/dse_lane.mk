@@ -49,10 +49,11 @@ export MAX_ROUTING_LAYER := M6
 # extracted wires, so this stage keeps a small margin
 export ROUTE_HOLD_MARGIN_PS := 5
 
-# two ECO rounds: full pass 7's first round, which routed every wire again, went from
-# -56.0 ps of setup on the routed wires to -72.0 ps on its own new wires, and a second round
-# ran longer than an hour; the ECO stage now routes again only the nets that it touched
-export ECO_ROUNDS := 2
+# one ECO round: full pass 9's first round, rerouting only the nets that it touched, went
+# from -56.0 ps of setup on the routed wires to -16.0 ps on its own and routed clean in 20
+# iterations; its second round's reroute stood at 4,378 violations after 12 iterations
+# (from 16,386 after the first) and was stopped, its markers unread
+export ECO_ROUNDS := 1
 
 # ECO hold margin: 20 ps found 6,331 endpoints, mostly link FIFO scan inputs, and added
 # 5,982 hold buffers whose full reroute had not converged after an hour (full pass 3)

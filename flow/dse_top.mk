@@ -75,9 +75,11 @@ export ROUTE_HOLD_MARGIN_PS := 10
 # link words from the strip to lanes 1 and 3, so repair at global route keeps that gap
 export ROUTE_SETUP_MARGIN_PS := 75
 export ECO_HOLD_MARGIN_PS := 10
-# a second ECO round: the first one's full reroute sent a link word to lane 1 round the
-# filter through the strip, 352 um on M3 to M5 with 614 ps of slew (full pass 5)
-export ECO_ROUNDS := 2
+# one ECO round: a second round was added when the first one's full reroute sent a link word
+# to lane 1 round the filter through the strip, 352 um on M3 to M5 with 614 ps of slew (full
+# pass 5); the round now reroutes only the nets that it touched, and the lane's second
+# round of full pass 9 did not converge (4,378 violations after 12 iterations)
+export ECO_ROUNDS := 1
 
 # clock tree: the partitions' pins stay off the builder's macro tree, whose balancing
 # against their views' insertion delay strings hundreds of delay buffers ahead of the
