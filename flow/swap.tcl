@@ -19,10 +19,12 @@ set hold_before [worst min]
 
 # the last setup misses on the routed wires
 # each cell on a path within the margin takes the fastest threshold flavour of its own
-# function, whose footprint and pins are the same, so that the routing stands
+# function, whose footprint and pins are the same, so that the routing stands; passes go on
+# until one swaps nothing, up to twelve (full pass 9's lane still swapped 4 cells in the
+# fourth, the earlier limit, and ended at -6.0 ps)
 set margin $::env(SWAP_SETUP_MARGIN_PS)
 set swapped {}
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 12} {incr pass} {
   set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
   set count 0
   foreach path $paths {
