@@ -64,10 +64,11 @@ export REPAIR_WIRE_LIMIT := -max_wire_length 100
 export ROUTE_ADJUSTMENT := M2-M6 0.15 M7 0
 # M8 carries no signal: it only keeps the global router's M7 open over the partitions
 export ROUTE_SHADOW_LAYER := M8
-# keep-out strips along the partitions' edges on their obstructed layers without pins there
-# (flow/global_route.tcl): every top marker of full passes 3 to 7 was a spacing marker
-# between a top wire and a partition's obstruction at its edge
-export PARTITION_KEEPOUT := 0.1
+# keep-out strips along the partitions' edges (flow/global_route.tcl) are off: with 0.1 um
+# strips, full pass 9's global route stopped during hold repair on a maze routing heap
+# underflow (GRT-0183 on a new repair net) and then on an edge usage of 65535 (GRT-0228);
+# every top marker of full passes 3 to 7 was a spacing marker against a partition's obstruction
+export PARTITION_KEEPOUT :=
 # hold on global-route and extracted wires with 10 ps of margin, as in the partitions;
 # hold repair was skipped in full pass 3, whose misses were clock skew
 export ROUTE_HOLD_MARGIN_PS := 10

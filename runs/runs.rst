@@ -306,5 +306,25 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 4 when stopped
      - not finished
      - not finished
+   * - full pass 9
+     - ``dse_filter``
+     - from full pass 8's extraction: one ECO round rerouting only touched nets (0 violations after 12 iterations, 16.5 min), two clock leaves split, threshold swap (67 cells), GDS, views, SIGNOFF PASS
+     - -45.9 extracted, +2.5 after the swap, +8.3 final, +2.0 at sign-off
+     - -703.6 extracted, 0 final
+     - +0.4 extracted, +3.8 final, +3.5 at sign-off (FF)
+     - 0
+     - 0 after routing and after the ECO round
+     - 3,765
+     - 64.8% (sign-off)
+   * - full pass 9
+     - ``dse_lane``
+     - from full pass 7's extraction: one ECO round rerouting only touched nets (0 violations after 20 iterations, 39 min), four clock leaves and four slow nets split, threshold swap (140 cells in 12 passes), GDS, views, SIGNOFF OPEN; a second ECO round stopped at 4,378 violations after 12 iterations
+     - -56.0 extracted, -16.0 after the ECO round, -0.6 after the swap, -0.5 final, -0.6 at sign-off
+     - -529.8 extracted, -66.9 after the ECO round, -0.5 final
+     - -25.4 extracted, +6.4 after the ECO round, +6.4 final, +4.2 at sign-off
+     - 0
+     - 0 after the ECO round
+     - 8,719
+     - 61.5% (sign-off)
 
-Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the eight full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
+Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the nine full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.

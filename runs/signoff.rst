@@ -478,3 +478,33 @@ Lane, full pass 7
      - passes (0 markers)
 
 Figures (report.json): 58,271 cells after synthesis, 52,897 placed, cell area 8,715 um2, utilization 61.5%, wire 525,218 um, 44.7 mW. This is the lane's first full sign-off run since full pass 2, and its first with the link FIFO's read select copies.
+
+Filter, full pass 9
+-------------------
+
+``make signoff`` ran ``signoff run signoff/dse_filter.toml -j 4 --record`` on the filter's database of full pass 9 (runs/routing.rst), build/signoff/dse_filter. It ended in SIGNOFF PASS after 15 minutes with 27 checks passed and wrote its figures to runs/signoff.csv (so record is not applicable). The same database had passed in a run of its own before it was moved to build/ (build/signoff/filter_p9, 28 checks with record compared against full pass 8's row).
+
+Figures (report.json): setup +2.0 ps at SS, hold +3.5 ps at FF, clock slew 45.4 ps at TT, 26,420 cells after synthesis, 23,672 placed, cell area 3,765 um2, utilization 64.8%, wire 229,831 um, 43.9 mW, drop 0.29%, coverage 100% of lines and branches, mutants 93.3% (95.0% on control). Setup stands 13.5 ps below full pass 8's +15.5 ps: the ECO round now reroutes only what it touched, and its swap stage ended at +2.5 ps where full pass 8's ended at +15.3 ps.
+
+Lane, full pass 9
+-----------------
+
+``make signoff`` ran ``signoff run signoff/dse_lane.toml -j 4 --record`` on the lane's database of full pass 9, build/signoff/dse_lane. It ended in SIGNOFF OPEN after 23 minutes: 24 checks passed (drc, lvs, equiv, rtl, structure, gatesim, routing, ir 0.28%, crossings, bench, coverage 98.1% of lines and 97.3% of branches, mutants 29 of 30 and 16 of 20 on control, among them), and slack, electrical and clocks failed under their rows in signoff/pending, whose text has since been brought up to this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - full pass 7
+     - full pass 9
+   * - slack
+     - setup -77.4 ps at SS (68 endpoints, TNS -1.93 ns)
+     - setup -0.6 ps at SS (``u_parser.fit_next_span[279]_reg`` to a clock gate clone of the link FIFO's read select copies, 1 of 20,922 endpoints); hold +4.2 ps
+   * - electrical
+     - 62 pins over 320 ps at SS, worst 502 ps
+     - 9 pins at SS (worst 327.9 ps), 6 at TT, 15 at FF (335.6 ps), loads of ``net13196`` (a BUFx16f wire buffer with 48 loads) and ``net9253``
+   * - clocks
+     - port skew 83.8 ps at SS, 59.4 ps at TT; clock slew 92.8 ps at TT (14 pins)
+     - port skew 81.5 ps at SS (9 of 5,367 port registers, ``u_link_fifo.entries[164]_reg`` at 371.2 ps against a mean of 289.7 ps) and 57.7 ps at TT (3); clock slew passes (46.7 ps)
+
+The clock slew miss is gone with the four split leaves. The late port register's branch (read from the final database in a scratch session at SS) carries two of the tree's delay buffers (``delaybuf_45_clk``, ``delaybuf_46_clk``), and its link FIFO entry gate clone drives 12.5 fF at 83.9 ps of slew into the subtree's first buffer, which then takes 45.4 ps. Figures (report.json): 58,271 cells after synthesis, 52,937 placed, cell area 8,719 um2, utilization 61.5%, wire 523,978 um, 44.7 mW.
