@@ -1,29 +1,29 @@
 name,figure,value
 dse_filter,bench_decoded_bytes_per_cycle,32
 dse_filter,bench_index16_bytes_per_cycle,31.687
-dse_filter,cell_area_um2,3763.96
+dse_filter,cell_area_um2,3764.75
 dse_filter,core_area_um2,7620.09
 dse_filter,die_area_um2,8144.39
 dse_filter,excepted_endpoints,0
 dse_filter,exceptions,2
-dse_filter,hold_slack_ns,0.004959
+dse_filter,hold_slack_ns,0.003516
 dse_filter,period_ns,0.943
-dse_filter,power_mw,43.8577
-dse_filter,setup_slack_ns,0.015546
+dse_filter,power_mw,43.8678
+dse_filter,setup_slack_ns,0.002025
 dse_filter,synth_cells,26420
 dse_filter,timed_endpoints,22292
-dse_filter,wire_length_um,229700
+dse_filter,wire_length_um,229831
 dse_lane,bench_decoded_bytes_per_cycle,32
 dse_lane,bench_index16_bytes_per_cycle,31.687
-dse_lane,cell_area_um2,8304.07
-dse_lane,core_area_um2,17716.2
-dse_lane,die_area_um2,18328.8
+dse_lane,cell_area_um2,8718.87
+dse_lane,core_area_um2,18008.7
+dse_lane,die_area_um2,18628
 dse_lane,excepted_endpoints,0
 dse_lane,exceptions,2
-dse_lane,hold_slack_ns,-0.001186
+dse_lane,hold_slack_ns,0.004232
 dse_lane,period_ns,0.943
-dse_lane,power_mw,43.3091
-dse_lane,setup_slack_ns,-0.014189
-dse_lane,synth_cells,56870
-dse_lane,timed_endpoints,40948
-dse_lane,wire_length_um,506613
+dse_lane,power_mw,44.7244
+dse_lane,setup_slack_ns,-0.000649
+dse_lane,synth_cells,58271
+dse_lane,timed_endpoints,42046
+dse_lane,wire_length_um,523978

@@ -508,3 +508,8 @@ Lane, full pass 9
      - port skew 81.5 ps at SS (9 of 5,367 port registers, ``u_link_fifo.entries[164]_reg`` at 371.2 ps against a mean of 289.7 ps) and 57.7 ps at TT (3); clock slew passes (46.7 ps)
 
 The clock slew miss is gone with the four split leaves. The late port register's branch (read from the final database in a scratch session at SS) carries two of the tree's delay buffers (``delaybuf_45_clk``, ``delaybuf_46_clk``), and its link FIFO entry gate clone drives 12.5 fF at 83.9 ps of slew into the subtree's first buffer, which then takes 45.4 ps. Figures (report.json): 58,271 cells after synthesis, 52,937 placed, cell area 8,719 um2, utilization 61.5%, wire 523,978 um, 44.7 mW.
+
+Project checks, full pass 9
+---------------------------
+
+Since ``make signoff`` did not reach its own checks in this pass, two were run by hand on the partitions' final netlists and databases of full pass 9: ``scripts/scan_shift`` passed on the lane (12 chains of 807 to 814 flops, 914 shift cycles) and on the filter (six chains of 841 and 842, 942 cycles), and ``scripts/check_layout`` passed with 0 failures (utilization at floorplan 52.0% and 54.0%, channels 10.76 to 10.87 um, SLVT 1.8% of the lane's cells and 0.5% of the filter's, and the top's 1.9% from its full pass 7 database, every macro clock pin on the register tree). The four-state reset check and flat timing were not run in this pass.

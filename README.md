@@ -6,16 +6,16 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off; the filter signs off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, an ECO stage, a routing repair stage (off), a threshold swap on the routed database, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. In full pass 8 the filter, with its reset registered at its pin, routed clean and ends in SIGNOFF PASS (27 checks, +15.5 ps setup, +5.0 ps hold; runs/signoff.rst). The lane of full pass 8 (30 um clock leaves, scan flops sized after the tree) was stopped in detailed routing with 221 violations after 21 iterations, so the lane's figures stand from full pass 7; a second ECO round with this pass's ECO stage on full pass 7's lane repaired -72.0 ps to +28.2 ps on its estimate, and its reroute was stopped at 4 violations. The top of full pass 7, built against the lane's full pass 2 and the filter's full pass 1 views, misses setup by 8.0 ps and hold by 1.4 ps at sign-off, and routing (one marker at the filter's edge), clocks (port skew 72.1 ps), electrical and levels stay open; its ECO stage now aligns its clock sides again on the extracted wires, which has not run in a full top build. Flat timing of that top with the filter of full pass 8 reads -77.3 ps setup and -46.2 ps hold, since the top was not built against the filter's new view. RTL freeze is declared (doc/plan.rst); five RTL changes have been made since, each for a failing run or report. `make signoff` has not run end to end: the lane and the top each take longer than half a session. The late change has not started.
+**Status: not signed off; the filter signs off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, an ECO stage that reroutes only the nets it touched, a routing repair stage (off), a threshold swap on the routed database, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. In full pass 9 the filter ends in SIGNOFF PASS (27 checks, +2.0 ps setup, +3.5 ps hold) and the lane in SIGNOFF OPEN with 24 checks passed: setup -0.6 ps on one clock gate clone enable, 9 pins up to 327.9 ps of slew at SS against 320 ps, and port skew 81.5 ps at SS against 47.2 ps on 9 of 5,367 port registers; its clock slew now passes (46.7 ps against 60 ps; runs/signoff.rst). The lane's second ECO round does not converge in routing, so lane and top run one round. `make signoff` passed both partitions' builds and sign-off runs, but its build of the top against the new views was still in detailed routing at the end of the session, so the top's figures stand from full pass 7 (built against the lane's full pass 2 and the filter's full pass 1 views: setup -8.0 ps, hold -1.4 ps, routing, clocks, electrical and levels open), and so does flat timing (-77.3 ps setup, -46.2 ps hold). The new top's global route shows a hold miss of 25.5 ps from the filter's slot outputs into output skid registers clocked 78 ps after the target. RTL freeze is declared (doc/plan.rst); five RTL changes have been made since, each for a failing run or report. `make signoff` has not run end to end. The late change has not started.
 
 ## Targets and results
 
-Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 8 (runs/routing.rst, runs/signoff.rst), at SS for setup and at FF and SS for hold, with 5% OCV and the specification's uncertainty. Paths through the macros rest on their typical-only view with a 10% derate, so they are estimates.
+Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 9 (runs/routing.rst, runs/signoff.rst), at SS for setup and at FF and SS for hold, with 5% OCV and the specification's uncertainty. Paths through the macros rest on their typical-only view with a 10% derate, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | lane -14.2 ps at sign-off (full pass 2, 8 of 20,373 endpoints), -50.7 ps at global route in full pass 6; filter +15.5 ps at sign-off (full pass 8); top -8.0 ps at sign-off (full pass 7, one register read path); flat -77.3 ps (full pass 7's top with the filter of full pass 8) | full passes 2, 7 and 8 |
-| hold at SS and FF | no violation | lane -1.2 ps at FF at sign-off (full pass 2, 2 endpoints); filter +5.0 ps at FF at sign-off (full pass 8); top -1.4 ps at FF at sign-off (full pass 7, 9 scan inputs); flat -46.2 ps at SS and -25.5 ps at FF (the filter's slot outputs into the top's output skid buffer) | full passes 2, 7 and 8 |
+| core clock at SS, 0.63 V, 100 C | 943 ps | lane -0.6 ps at sign-off (full pass 9, 1 of 20,922 endpoints); filter +2.0 ps at sign-off (full pass 9; +15.5 ps in full pass 8); top -8.0 ps at sign-off (full pass 7, one register read path); flat -77.3 ps (full pass 7's top with the filter of full pass 8) | full passes 7, 8 and 9 |
+| hold at SS and FF | no violation | lane +4.2 ps at sign-off (full pass 9); filter +3.5 ps at FF at sign-off (full pass 9); top -1.4 ps at FF at sign-off (full pass 7, 9 scan inputs); flat -46.2 ps at SS and -25.5 ps at FF (the filter's slot outputs into the top's output skid buffer) | full passes 7, 8 and 9 |
 | control clock | 1,886 ps, synchronous | constrained; top `ctrl_clk` paths +240 ps at placement | placement 2 |
 | stream budgets | 330 ps in and out | in SDC; early sign-off passes | CI |
 | AXI4-Lite and `irq` budgets | 1,040 ps | in SDC; early sign-off passes | CI |
@@ -24,13 +24,13 @@ Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 8 
 | filter decision | at most 9 cycles | 8 cycles, checked by an RTL assertion | bench |
 | starting utilization | lane 52%, filter 54% | 52.0%, 54.0% at floorplan (55%, 57% placed) | placement 2 |
 | channels between partitions | at most 12 um | 10.8 um | placement 2 |
-| SLVT share | at most 35% of cells | lane 529 of 50,508 cells (1.0%) in the final database; 11 cells or fewer per level at placement | full pass 2, placement 2 |
-| static IR drop | 1% per partition, 2% at the top | lane 0.26% at sign-off (full pass 2); filter 0.514% VDD, 0.453% VSS at placement; top 1.92% VSS at `u_lane1`'s supply pin and 1.66% VDD at `u_lane3`'s at sign-off, with the bumps as sources (full pass 6: 2.46% and 2.02%); filter passes at sign-off (full pass 7) | full passes 2 and 7, placement 2 |
-| scan chains | at most 1,000 flip-flops, every chain shifts | longest 798 (lane), 842 (filter), 856 (top); shift simulation passes on the final netlists of every level (the top's of full pass 6 with the lane's of full pass 2 and the filter's of full pass 1) | placement 2, full passes 1, 2 and 6 |
+| SLVT share | at most 35% of cells | lane 976 of 52,937 cells (1.8%) and filter 127 of 23,672 (0.5%) in the final databases of full pass 9, top 527 of 28,152 (1.9%) in full pass 7's; 11 cells or fewer per level at placement | full passes 7 and 9, placement 2 |
+| static IR drop | 1% per partition, 2% at the top | lane 0.28% and filter 0.29% at sign-off (full pass 9); top 1.92% VSS at `u_lane1`'s supply pin and 1.66% VDD at `u_lane3`'s at sign-off, with the bumps as sources (full pass 6: 2.46% and 2.02%) | full passes 7 and 9 |
+| scan chains | at most 1,000 flip-flops, every chain shifts | longest 814 (lane), 842 (filter), 856 (top); shift simulation passes on the final netlists of the lane and the filter of full pass 9 and on the top's of full pass 6 (with the lane's of full pass 2 and the filter's of full pass 1) | full passes 6 and 9 |
 | planned cells | lane 20,000, filter 22,000, top 12,000 | 41,304, 17,365 (six terms), 16,949 after synthesis, without the load buffers that the flow removes | runs/synthesis.rst |
 | mutants caught | 26 of 30, 14 of 20 | top 27 and 19, lane 29 and 16, filter 28 and 19 | CI |
 | one target latency for every `clk` register | partition registers at the top's mean | flat timing on the final layouts: top registers +45.7 ps from the mean of all `clk` registers at SS (limit 47), port registers within 35.0 ps of their mean (limit 47); at the top's sign-off, port skew 72.1 ps on `clk` at 27 of 575 port registers | full pass 7 |
-| sign-off at every level | SIGNOFF PASS | full pass 7: lane SIGNOFF FAIL (record; slack -77.4 ps, clocks and electrical open; drc, lvs, equiv, routing and ir pass); filter SIGNOFF PASS (full pass 8, 27 checks); top SIGNOFF FAIL (slack -8.0 ps; routing, clocks, electrical and levels open; ir passes in a run of its own; drc and record not run) | full pass 7 |
+| sign-off at every level | SIGNOFF PASS | lane SIGNOFF OPEN (full pass 9; slack -0.6 ps, electrical 9 pins, clocks port skew 81.5 ps; drc, lvs, equiv, routing, ir and 19 more pass); filter SIGNOFF PASS (full pass 9, 27 checks); top SIGNOFF FAIL (full pass 7: slack -8.0 ps; routing, clocks, electrical and levels open; ir passes in a run of its own; drc and record not run) | full passes 7 and 9 |
 | flat timing across both levels | a figure | FAIL: setup -77.3 ps and hold -46.2 ps at SS, hold -25.5 ps at FF (top of full pass 7 with the lane's pass 2 and the filter's pass 8 netlists; with the filter's pass 1 netlist -12.3 ps and -12.7 ps) | full passes 7 and 8 |
 | coverage | 90% of lines and branches | top 98.9% and 98.5%, lane 98.1% and 97.3%, filter 100% and 100% | CI |
 
