@@ -6,7 +6,7 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off; the filter signs off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, an ECO stage that reroutes only the nets it touched, a routing repair stage (off), a threshold swap on the routed database, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. In full pass 9 the filter ends in SIGNOFF PASS (27 checks, +2.0 ps setup, +3.5 ps hold) and the lane in SIGNOFF OPEN with 24 checks passed: setup -0.6 ps on one clock gate clone enable, 9 pins up to 327.9 ps of slew at SS against 320 ps, and port skew 81.5 ps at SS against 47.2 ps on 9 of 5,367 port registers; its clock slew now passes (46.7 ps against 60 ps; runs/signoff.rst). The lane's second ECO round does not converge in routing, so lane and top run one round. `make signoff` passed both partitions' builds and sign-off runs, but its build of the top against the new views was still in detailed routing at the end of the session, so the top's figures stand from full pass 7 (built against the lane's full pass 2 and the filter's full pass 1 views: setup -8.0 ps, hold -1.4 ps, routing, clocks, electrical and levels open), and so does flat timing (-77.3 ps setup, -46.2 ps hold). The new top's global route shows a hold miss of 25.5 ps from the filter's slot outputs into output skid registers clocked 78 ps after the target. RTL freeze is declared (doc/plan.rst); five RTL changes have been made since, each for a failing run or report. `make signoff` has not run end to end. The late change has not started.
+**Status: not signed off; the filter signs off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, an ECO stage that reroutes only the nets it touched, a routing repair stage (off), a threshold swap on the routed database, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. In full pass 9 the filter ends in SIGNOFF PASS (27 checks, +2.0 ps setup, +3.5 ps hold) and the lane in SIGNOFF OPEN with 24 checks passed: setup -0.6 ps on one clock gate clone enable, 9 pins up to 327.9 ps of slew at SS against 320 ps, and port skew 81.5 ps at SS against 47.2 ps on 9 of 5,367 port registers; its clock slew now passes (46.7 ps against 60 ps; runs/signoff.rst). The lane's second ECO round does not converge in routing, so lane and top run one round. `make signoff` passed both partitions' builds and sign-off runs, but its build of the top against the new views (routed with 3 markers at the filter's edges) was still in its ECO round's routing at the end of the session, so the top's figures stand from full pass 7 (built against the lane's full pass 2 and the filter's full pass 1 views: setup -8.0 ps, hold -1.4 ps, routing, clocks, electrical and levels open), and so does flat timing (-77.3 ps setup, -46.2 ps hold). The new top's global route shows a hold miss of 25.5 ps from the filter's slot outputs into output skid registers clocked 78 ps after the target. RTL freeze is declared (doc/plan.rst); five RTL changes have been made since, each for a failing run or report. `make signoff` has not run end to end. The late change has not started.
 
 ## Targets and results
 
