@@ -288,14 +288,14 @@ A lane holds its eight window macros in two rows of four. The macro's signal pin
 Routing and power
 ~~~~~~~~~~~~~~~~~
 
-The lanes and the filter route signals on M1 to M6 and have their supply pins on M6 straps. The top routes on M1 to M7 and uses only M7, which runs vertically, over the partitions, so horizontal top-level wiring stays in the strip and the channels. The filter stands across the full height, so no top layer crosses it east to west and every east-west top wire runs in the strip. The strip is 40.5 um tall for that reason, since a 20 um strip overflowed global routing by over 10,000 on M2 to M6. The global router treats the top routing layer above a partition as unreachable, because the partition's obstruction reaches the layer below it, so the top flow gives it M8 with no capacity and routes signals on M7 at most. M8 and M9 carry the top's power mesh and nothing else. The M9 straps are 4 um wide at a 10.8 um pitch and cross the partitions, where stacks join them to the partitions' M6 pins. M8 straps run 1.6 um wide (the layer's maximum is 2 um) in the strip and channels, and over each partition in the gaps between its M6 strap pairs, so that they clear the stacks.
+The lanes and the filter route signals on M1 to M6 and have their supply pins on M6 straps. The top routes on M1 to M7 and uses only M7, which runs vertically, over the partitions, so horizontal top-level wiring stays in the strip and the channels. The filter stands across the full height, so no top layer crosses it east to west and every east-west top wire runs in the strip. The strip is 40.5 um tall for that reason, since a 20 um strip overflowed global routing by over 10,000 on M2 to M6. The global router treats the top routing layer above a partition as unreachable, because the partition's obstruction reaches the layer below it, so the top flow gives it M8 with no capacity and routes signals on M7 at most. M8 and M9 carry the top's power mesh and nothing else. The M9 straps are 4 um wide at a 10.8 um pitch and cross the partitions, where stacks join them to the partitions' M6 pins. M8 straps run 1.6 um wide (the layer's maximum is 2 um) in the strip and channels, and over each partition in the gaps between its M6 strap pairs, so that they clear the stacks. Those over a partition reach 3 um beyond its edges, short of the other rail's M8 in the channel by 0.4 um, so that they also meet the M9 straps beside it: the filter's VDD bumps stand on the straps just west and east of it, and with its stripes ending 1 um inside its edges the filter was fed only through the strip (14.06% static drop on VDD in full pass 9's top, and 1.85% on a copy of that top with its stripes redrawn to reach out; runs/signoff.rst).
 
 The static IR-drop limit of 3% of the supply is shared between the levels because their drops add. Each partition takes 1% and the top 2%, and every window and row-buffer macro is taken at 2.5 mW. Each bank's read and write clocks pass their own clock gate in the SRAM wrapper, enabled only for an access, because the macro model charges 1.345 pJ on every clock edge and an ungated bank would draw about 5.7 mW before the 2.5 mW that sign-off adds. At the top the drop is taken from the chip's bump sites, each rail's bumps on a 50 um grid as points on the M9 straps under a 16 um pad. The split is checked by an IR run on each placed partition.
 
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters on the west edge. Every ``clk`` register in the engine shares one target latency, so the top's registers, both port stages included, are balanced to a partition's pin latency plus its own tree. Port registers must stay within 47 ps of their mean. The window and row-buffer macros are clocked through their wrappers' gates, which the builder balances with the other gates of their partition. The ``ctrl_clk`` tree is matched to the ``clk`` tree in insertion delay.
+``clk`` enters on the west edge. Every ``clk`` register in the engine shares one target latency, so the top's registers, both port stages included, are balanced to a partition's pin latency plus its own tree. Port registers must stay within 47 ps of their mean. The tree builder balances on estimates, so where a partition's port registers end up outside that band on extracted wires, its last ECO round removes the builder's delay buffers above the late ones, where no port register below them then falls out of the band, and sizes up a clock gate that still drives a late one (flow/port_trim.tcl; the lane's second round). The window and row-buffer macros are clocked through their wrappers' gates, which the builder balances with the other gates of their partition. The ``ctrl_clk`` tree is matched to the ``clk`` tree in insertion delay.
 
 The tree builder clocks each clock gate ahead of its registers by the delay of the gate and of the subtree below it, and that lead is lost from the gate's enable path. A gate that drives 150 registers through buffers leads them by about 200 ps. Before the tree is built, the flow therefore splits every gate into clones that each drive at most 16 nearby registers lying within 20 um of each other in each direction, with the original's enable and test enable, so that the lead falls to one gate and two buffer levels (about 130 ps in a partition). The gate of an SRAM wrapper drives only its macro's clock pin. It is placed at that pin and sized up, so that the pin sees a short wire and meets the clock slew limit.
 

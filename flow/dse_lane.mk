@@ -49,11 +49,16 @@ export MAX_ROUTING_LAYER := M6
 # extracted wires, so this stage keeps a small margin
 export ROUTE_HOLD_MARGIN_PS := 5
 
-# one ECO round: full pass 9's first round, rerouting only the nets that it touched, went
+# two ECO rounds. Full pass 9's first round, rerouting only the nets that it touched, went
 # from -56.0 ps of setup on the routed wires to -16.0 ps on its own and routed clean in 20
-# iterations; its second round's reroute stood at 4,378 violations after 12 iterations
-# (from 16,386 after the first) and was stopped, its markers unread
-export ECO_ROUNDS := 1
+# iterations, and left -0.6 ps and 9 slew misses on its extracted wires. Its second round
+# stood at 4,378 violations after 12 iterations: the router had stopped on DRT-1231 30%
+# into its first pass and began again in the same session with that pass's markers (the
+# retry now runs in a new process, flow/eco.tcl). The second round also trims the port
+# registers' clock arrivals: nine link FIFO entries stood up to 81.5 ps after their mean at
+# SS against 47.2 ps (flow/port_trim.tcl).
+export ECO_ROUNDS := 2
+export PORT_TRIM_ROUND := eco2
 
 # ECO hold margin: 20 ps found 6,331 endpoints, mostly link FIFO scan inputs, and added
 # 5,982 hold buffers whose full reroute had not converged after an hour (full pass 3)

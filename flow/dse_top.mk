@@ -76,11 +76,15 @@ export ROUTE_HOLD_MARGIN_PS := 10
 # link words from the strip to lanes 1 and 3, so repair at global route keeps that gap
 export ROUTE_SETUP_MARGIN_PS := 75
 export ECO_HOLD_MARGIN_PS := 10
-# one ECO round: a second round was added when the first one's full reroute sent a link word
-# to lane 1 round the filter through the strip, 352 um on M3 to M5 with 614 ps of slew (full
-# pass 5); the round now reroutes only the nets that it touched, and the lane's second
-# round of full pass 9 did not converge (4,378 violations after 12 iterations)
-export ECO_ROUNDS := 1
+# two ECO rounds. A second round was first added when the first one's full reroute sent a
+# link word to lane 1 round the filter through the strip, 352 um on M3 to M5 with 614 ps of
+# slew (full pass 5). Full pass 9 ran one: the first round's repair buffers get no extracted
+# wire in that round, and on its routed wires 21 scan_en pins of lane 3's context gate clones
+# stood at up to 351 ps of slew (one BUFx24 from the round's repair driving 88 of them), while
+# the rerouted clock nets left hold at -16.5 ps (FF) and -9.9 ps (SS) against the round's
+# +10.0 ps. The lane keeps one round: its second round of full pass 9 did not converge in
+# detailed routing (4,378 violations after 12 iterations); the top's converged in full pass 7.
+export ECO_ROUNDS := 2
 
 # clock tree: the partitions' pins stay off the builder's macro tree, whose balancing
 # against their views' insertion delay strings hundreds of delay buffers ahead of the

@@ -8,6 +8,56 @@ set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
 # cells that a round adds are named after it from the second round on, since a second
 # round meets the first one's cells
 set split_prefix [expr {$eco_name eq "eco" ? "" : "${eco_name}_"}]
+# The router can find a pin of a net whose wires stand without access, and then stops
+# (DRT-1231); that instance's nets lose their wires too, and the router starts again, in a
+# new process on the saved database. In the same session the second attempt began with the
+# first one's markers: the lane's second round of full pass 9 stopped 30% into its first
+# pass with 4,339 markers, began again with those 4,339 and stood at 4,378 after 12 passes
+# (its first round stopped before any marker and converged).
+proc eco_detailed_route {block attempt} {
+  global out eco_name eco_output
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set route_log ""
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $out/reports/${eco_name}_drc.rpt \
+      -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]} message]} {
+    return
+  }
+  if {$attempt >= 10 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} "$route_log $message" -> inst_name pin_name]} {
+    error $message
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set resume ${eco_output}_resume[expr {$attempt + 1}].odb
+  save_stage $resume
+  puts "eco: routing again without the wires at [$inst getName], in a new process on $resume"
+  # This process leaves as soon as the new one starts: waiting, it held its 11.7 GB beside
+  # the new one's and was killed for memory. The new one writes to the same log, which
+  # keeps the stage open until it ends, and it alone writes the round's database.
+  file delete -force $out/$eco_output.odb
+  exec env ECO_ROUTE_RESUME=$resume ECO_ROUTE_ATTEMPT=[expr {$attempt + 1}] \
+    openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/eco.tcl >@ stdout 2>@ stderr &
+  exit
+}
+
+# a new process that only routes again, on the database that the stopped one saved
+if {[info exists ::env(ECO_ROUTE_RESUME)]} {
+  load_stage $::env(ECO_ROUTE_RESUME)
+  file delete $out/$::env(ECO_ROUTE_RESUME)
+  eco_detailed_route [ord::get_db_block] $::env(ECO_ROUTE_ATTEMPT)
+  check_antennas -report_file $out/reports/${eco_name}_antennas.txt
+  save_stage $eco_output.odb
+  exit
+}
+
 load_stage $eco_input.odb
 # cells that the stages before keep out of use and the ECO may size to (a level that sizes
 # them from the tree on has them in LATE_SIZING_CELLS)
@@ -139,6 +189,15 @@ if {$eco_name eq "eco" && $::env(CTS_SIDES_MASTER) ne ""} {
       $clock $west $east [llength $delays] $west_bare $east_bare $early $added [side_arrival $clock $early $middle]]
   }
   close $sides_report
+}
+
+# port registers' clock arrivals pulled into sign-off's band (5% of the period on ASAP7), in
+# the round that a level names (flow/port_trim.tcl)
+if {[info exists ::env(PORT_TRIM_ROUND)] && $::env(PORT_TRIM_ROUND) eq $eco_name} {
+  source $::env(FLOW_DIR)/port_trim.tcl
+  lassign [port_trim $block [expr {0.05 * $::env(CLOCK_PERIOD_PS)}] $::env(PORT_TRIM_PS) $::env(PORT_TRIM_SKIP) \
+    $out/reports/${eco_name}_port_trim.txt] removed sized
+  puts "port trim: $removed delay buffers removed, $sized clock gates sized up"
 }
 
 # the top's layers as in the global route stage
@@ -423,29 +482,7 @@ foreach name [dict keys $reroute] {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-# the router can find a pin of a net whose wires stand without access, and then stops
-# (DRT-1231); that instance's nets lose their wires too, and the router starts again
-for {set attempt 1} {1} {incr attempt} {
-  set route_log ""
-  if {![catch {tee -variable route_log [list detailed_route -output_drc $out/reports/${eco_name}_drc.rpt \
-      -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]} message]} {
-    break
-  }
-  if {$attempt >= 10 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} "$route_log $message" -> inst_name pin_name]} {
-    error $message
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error $message
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: routing again without the wires at [$inst getName]"
-}
+eco_detailed_route $block 1
 check_antennas -report_file $out/reports/${eco_name}_antennas.txt
 
 save_stage $eco_output.odb

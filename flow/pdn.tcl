@@ -84,6 +84,26 @@ if {$::env(PDN_ARRANGEMENT) ne "partition"} {
     exit 1
   }
 
+  # the crossing via's array cut down to the columns that fit between x0 and x1, centred there
+  proc partial_crossing {swire via x0 x1 y} {
+    set block [ord::get_db_block]
+    set params [$via getViaParams]
+    set pitch [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+    set enclosure [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+    set columns [expr {($x1 - $x0 - 2 * $enclosure + [$params getXCutSpacing]) / $pitch}]
+    if {$columns < 2} {
+      return
+    }
+    set name "[$via getName]_c$columns"
+    set partial [$block findVia $name]
+    if {$partial eq "NULL"} {
+      set partial [odb::dbVia_create $block $name]
+      $params setNumCutCols $columns
+      $partial setViaParams $params
+    }
+    odb::dbSBox_create $swire $partial [expr {($x0 + $x1) / 2}] $y STRIPE
+  }
+
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[lsearch -exact [list $::env(LANE_MASTER) $::env(FILTER_MASTER)] [$master getName]] < 0} {
@@ -118,21 +138,57 @@ if {$::env(PDN_ARRANGEMENT) ne "partition"} {
         lappend gaps [expr {($low + $high) / 2}]
       }
     }
+    # Each stripe reaches out over the halo on both sides, up to a gap from the other rail's
+    # M8 in the channel, so that it also meets the nearest M9 straps beside the partition.
+    # Inset by 1 um, full pass 9's filter stripes ended 64 nm short of the bump strap to its
+    # west: the filter's VDD then fed only through the strip's M8, and the drop read 14.06%
+    # at u_filter (1.93% on VSS, whose bumps stand over it).
+    set reach [expr {round(3.0 * $dbu)}]
+    set gap [expr {round(0.4 * $dbu)}]
     for {set i 0} {$i < [llength $gaps]} {incr i} {
       set net [$block findNet [expr {$i % 2 ? "VDD" : "VSS"}]]
       set center [lindex $gaps $i]
+      set y0 [expr {$center - $width / 2}]
+      set y1 [expr {$center + $width / 2}]
+      set x0 [expr {max([$box xMin] - $reach, [[$block getCoreArea] xMin])}]
+      set x1 [expr {min([$box xMax] + $reach, [[$block getCoreArea] xMax])}]
+      foreach other_net {VDD VSS} {
+        if {$other_net eq [$net getName]} {
+          continue
+        }
+        foreach other [[$block findNet $other_net] getSWires] {
+          foreach shape [$other getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M8"} {
+              continue
+            }
+            if {[$shape yMax] + $gap <= $y0 || [$shape yMin] - $gap >= $y1} {
+              continue
+            }
+            if {[$shape xMax] <= [$box xMin] + $inset} {
+              set x0 [expr {max($x0, [$shape xMax] + $gap)}]
+            } elseif {[$shape xMin] >= [$box xMax] - $inset} {
+              set x1 [expr {min($x1, [$shape xMin] - $gap)}]
+            }
+          }
+        }
+      }
       set swire [odb::dbSWire_create $net ROUTED]
-      set x0 [expr {[$box xMin] + $inset}]
-      set x1 [expr {[$box xMax] - $inset}]
-      odb::dbSBox_create $swire $m8 $x0 [expr {$center - $width / 2}] $x1 [expr {$center + $width / 2}] STRIPE
+      odb::dbSBox_create $swire $m8 $x0 $y0 $x1 $y1 STRIPE
       foreach other [$net getSWires] {
         foreach strap [$other getWires] {
           if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M9"} {
             continue
           }
+          if {[$strap getDX] != round(4.0 * $dbu) || [$strap yMin] >= $center || [$strap yMax] <= $center} {
+            continue
+          }
           set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
-          if {[$strap getDX] == round(4.0 * $dbu) && $x > $x0 && $x < $x1 && [$strap yMin] < $center && [$strap yMax] > $center} {
+          if {[$strap xMin] >= $x0 && [$strap xMax] <= $x1} {
             odb::dbSBox_create $swire $crossing_via [expr {$x + $via_dx}] [expr {$center + $via_dy}] STRIPE
+          } elseif {[$strap xMax] > $x0 && [$strap xMin] < $x1} {
+            # a strap that the stripe only partly covers gets an array over the overlap
+            partial_crossing $swire $crossing_via [expr {max($x0, [$strap xMin])}] [expr {min($x1, [$strap xMax])}] \
+              [expr {$center + $via_dy}]
           }
         }
       }

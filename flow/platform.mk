@@ -149,6 +149,11 @@ export ECO_REROUTE := touched
 export PARTITION_KEEPOUT :=
 # cells freed for sizing from the ECO stage on, beside LATE_SIZING_CELLS
 export ECO_SIZING_CELLS :=
+# port-register clock trim (flow/port_trim.tcl): the ECO round that runs it (eco or eco2;
+# empty for none), its margin inside sign-off's band, and the ports it leaves out
+export PORT_TRIM_ROUND :=
+export PORT_TRIM_PS := 5
+export PORT_TRIM_SKIP := clk scan_en
 # clock pins over this slew (ps, worst loaded corner) on extracted wires get their leaf split
 # in the ECO stage (flow/clock_split.tcl); sign-off's clock slew limit is 60 ps at typical
 export ECO_CLOCK_SLEW_PS := 55

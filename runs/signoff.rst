@@ -513,3 +513,16 @@ Project checks, full pass 9
 ---------------------------
 
 Since ``make signoff`` did not reach its own checks in this pass, two were run by hand on the partitions' final netlists and databases of full pass 9: ``scripts/scan_shift`` passed on the lane (12 chains of 807 to 814 flops, 914 shift cycles) and on the filter (six chains of 841 and 842, 942 cycles), and ``scripts/check_layout`` passed with 0 failures (utilization at floorplan 52.0% and 54.0%, channels 10.76 to 10.87 um, SLVT 1.8% of the lane's cells and 0.5% of the filter's, and the top's 1.9% from its full pass 7 database, every macro clock pin on the register tree). The four-state reset check and flat timing were not run in this pass.
+
+Top, full pass 9 (run ended by the session's stop)
+--------------------------------------------------
+
+``make signoff``'s build of the top of full pass 9 (runs/routing.rst) finished after that session's landing (final stage +10.3 ps setup and -16.5 ps hold on the flow's SDC), and its sign-off run, started by ``make signoff``, was ended by the session's stop while drc was running (195 of the deck's windows done). No report.json was written, so the figures below are read from the run's console log (build/signoff/steps/dse_top.signoff.log) and its tools' logs; they were not recorded with ``--record``. Checks that had ended: lock, placement, size, structure, design, equiv, grid, crossings, parasitics, corners, power, macros, constrained, exceptions, sdc, rtl, lvs, bench, coverage, gatesim and mutants passed; slack, electrical, clocks and routing were open on their rows; ir failed. drc, levels, goals, faults and record had not ended.
+
+- slack: hold -9.9 ps at SS from the filter's ``slot_data`` outputs into ``u_output.skid_data`` registers, and -16.5 ps at FF on scan inputs of lane 1's link select registers (45 endpoints); setup passed.
+- electrical: 19 pins over 320 ps at SS, up to 335.7 ps, the ``SE`` pins of lane 3's context gate clones, all loads of one BUFx24 that the ECO round's repair had placed on ``scan_en`` with 88 loads.
+- clocks: port skew 81.2 ps at SS (``reg_wdata[1]_reg`` late, 4 of 575 port registers).
+- routing: 2 markers at the filter's edges (M2 spacing at x 244.32 um, M6 short at x 204.67 um).
+- ir: VDD drop 14.06% (98.4 mV), the worst node being ``u_filter``'s supply; VSS 1.93%.
+
+The VDD drop was traced on that database in a scratch session: the filter's VDD bumps stand on the M9 straps just west (201.56 to 205.56 um) and east (244.76 to 248.76 um) of the filter, whose edges are at 204.62 and 244.31 um, while the M8 stripes over it ended 1 um inside its edges (205.62 and 243.31 um), so that no stripe met a bump strap. The filter was fed only through the strip's M8 rows and up its three inner M9 straps (up to 22 mA on each near y 40 um; ir/VDD.current.csv). In an earlier top whose filter stood 3.02 um further west, the stripes had crossed the west bump strap. The power grid stage now runs those stripes 3 um beyond the partition's edges, stopped 0.4 um short of the other rail's M8 in the channel, and gives a strap that a stripe only partly covers a via array cut to the overlap (flow/pdn.tcl). A copy of this pass's final database with its partition stripes redrawn that way (a scratch script, /var/cache/mikulov-dse/irfix) read 1.85% on VDD and 1.93% on VSS in ``signoff run --only ir`` (from a copy of signoff/dse_top.toml naming that database; SIGNOFF PARTIAL, ir passed); the redrawn stripes had no other rail's M8 within 100 nm in a scratch check. The top of full pass 10 is built with the change.
