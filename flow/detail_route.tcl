@@ -7,9 +7,19 @@ load_stage 10_global_route.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# keep-out strips along the partitions' edges while the router runs (flow/keepout.tcl)
+set keepout {}
+if {$::env(ROUTE_KEEPOUT) ne ""} {
+  source $::env(FLOW_DIR)/keepout.tcl
+  set keepout [keepout_add $::env(ROUTE_KEEPOUT)]
+}
+
 # the kit has no antenna rules, so no diodes are inserted
 detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/logs/maze.log \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+if {[llength $keepout]} {
+  keepout_remove $keepout
+}
 check_antennas -report_file $out/reports/antennas.txt
 
 tee -variable route_log {check_placement -verbose}

@@ -63,3 +63,8 @@ export PORT_TRIM_ROUND := eco2
 # ECO hold margin: 20 ps found 6,331 endpoints, mostly link FIFO scan inputs, and added
 # 5,982 hold buffers whose full reroute had not converged after an hour (full pass 3)
 export ECO_HOLD_MARGIN_PS := 10
+# ECO rounds' routers stop after 40 iterations: full pass 10's second round stood at 2
+# violations from its 28th iteration on, single iterations taking 15 minutes and more on
+# about one core, and was stopped in its 51st after 45 minutes; its first round reached 0
+# after 33
+export ECO_ROUTE_ITERATIONS := 40

@@ -69,6 +69,10 @@ export ROUTE_SHADOW_LAYER := M8
 # underflow (GRT-0183 on a new repair net) and then on an edge usage of 65535 (GRT-0228);
 # every top marker of full passes 3 to 7 was a spacing marker against a partition's obstruction
 export PARTITION_KEEPOUT :=
+# the same strips only while the detailed router runs (flow/keepout.tcl): full pass 10's
+# route left three M6 shorts 0.04 to 0.09 um inside the filter's edges, as every top route
+# of full passes 3 to 9 left its markers at partition edges
+export ROUTE_KEEPOUT := 0.1
 # hold on global-route and extracted wires with 10 ps of margin, as in the partitions;
 # hold repair was skipped in full pass 3, whose misses were clock skew
 export ROUTE_HOLD_MARGIN_PS := 10
@@ -76,6 +80,9 @@ export ROUTE_HOLD_MARGIN_PS := 10
 # link words from the strip to lanes 1 and 3, so repair at global route keeps that gap
 export ROUTE_SETUP_MARGIN_PS := 75
 export ECO_HOLD_MARGIN_PS := 10
+# ECO rounds' routers stop after 40 iterations: full pass 10's first top round stood at 2
+# violations from its 33rd iteration to its 52nd, single iterations taking up to 18 minutes
+export ECO_ROUTE_ITERATIONS := 40
 # two ECO rounds. A second round was first added when the first one's full reroute sent a
 # link word to lane 1 round the filter through the strip, 352 um on M3 to M5 with 614 ps of
 # slew (full pass 5). Full pass 9 ran one: the first round's repair buffers get no extracted

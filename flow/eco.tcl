@@ -18,9 +18,20 @@ proc eco_detailed_route {block attempt} {
   global out eco_name eco_output
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+  # keep-out strips along the partitions' edges while the router runs (flow/keepout.tcl)
+  set keepout {}
+  if {$::env(ROUTE_KEEPOUT) ne ""} {
+    source $::env(FLOW_DIR)/keepout.tcl
+    set keepout [keepout_add $::env(ROUTE_KEEPOUT)]
+  }
+  set iterations [expr {$::env(ECO_ROUTE_ITERATIONS) ne "" ? $::env(ECO_ROUTE_ITERATIONS) : $::env(ROUTE_ITERATIONS)}]
   set route_log ""
-  if {![catch {tee -variable route_log [list detailed_route -output_drc $out/reports/${eco_name}_drc.rpt \
-      -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]} message]} {
+  set failed [catch {tee -variable route_log [list detailed_route -output_drc $out/reports/${eco_name}_drc.rpt \
+      -droute_end_iter $iterations -verbose 1]} message]
+  if {[llength $keepout]} {
+    keepout_remove $keepout
+  }
+  if {!$failed} {
     return
   }
   if {$attempt >= 10 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} "$route_log $message" -> inst_name pin_name]} {

@@ -145,8 +145,13 @@ export ROUTE_WIRE_LIMIT :=
 export ECO_SLEW_MARGIN := 20
 # ECO reroute: touched (changed nets and nets crossing new or resized cells) or all
 export ECO_REROUTE := touched
-# routing keep-out along partition edges at the top (um; empty for none)
+# routing keep-out along partition edges at the top (um; empty for none): in the global
+# route stage's database (PARTITION_KEEPOUT), or only while the detailed router runs in the
+# route and ECO stages (ROUTE_KEEPOUT, flow/keepout.tcl)
 export PARTITION_KEEPOUT :=
+export ROUTE_KEEPOUT :=
+# detailed routing iterations of an ECO round (empty: ROUTE_ITERATIONS)
+export ECO_ROUTE_ITERATIONS :=
 # cells freed for sizing from the ECO stage on, beside LATE_SIZING_CELLS
 export ECO_SIZING_CELLS :=
 # port-register clock trim (flow/port_trim.tcl): the ECO round that runs it (eco or eco2;
