@@ -326,5 +326,25 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 0 after the ECO round
      - 8,719
      - 61.5% (sign-off)
+   * - full pass 10
+     - ``dse_top``
+     - from the power grid stage against full pass 9's views, M8 stripes reaching the bump straps beside the partitions: routed with 3 markers (52 iterations, 84 min); first ECO round stood at 2 violations from its 33rd to its 52nd iteration and the build was stopped
+     - -1.7 at global route, +16.9 extracted
+     - -1.7 at global route
+     - -25.5 at global route, -19.2 extracted
+     - 0
+     - 3 after routing (M6 shorts inside the filter's edges)
+     - not read
+     - not read
+   * - full pass 10
+     - ``dse_lane``
+     - from full pass 9's extraction: first ECO round with the router restarted in a new process after DRT-1231 (0 violations after 33 iterations, 52 min); second round with port trim (4 delay buffers removed) stood at 2 violations from its 28th iteration and was stopped in its 51st; run again with 40 iterations
+     - -56.0 extracted, -14.3 after the first round
+     - -529.8 extracted, -68.2 after the first round
+     - -25.4 extracted, +5.0 after the first round
+     - 0
+     - 0 after the first round, 2 in the second
+     - not read
+     - not read
 
-Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the nine full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
+Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the ten full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.

@@ -6,7 +6,7 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off; the filter signs off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, an ECO stage that reroutes only the nets it touched, a routing repair stage (off), a threshold swap on the routed database, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. In full pass 9 the filter ends in SIGNOFF PASS (27 checks, +2.0 ps setup, +3.5 ps hold) and the lane in SIGNOFF OPEN with 24 checks passed: setup -0.6 ps on one clock gate clone enable, 9 pins up to 327.9 ps of slew at SS against 320 ps, and port skew 81.5 ps at SS against 47.2 ps on 9 of 5,367 port registers; its clock slew now passes (46.7 ps against 60 ps; runs/signoff.rst). The lane's second ECO round does not converge in routing, so lane and top run one round. `make signoff` passed both partitions' builds and sign-off runs, but its build of the top against the new views (routed with 3 markers at the filter's edges) was still in its ECO round's routing at the end of the session, so the top's figures stand from full pass 7 (built against the lane's full pass 2 and the filter's full pass 1 views: setup -8.0 ps, hold -1.4 ps, routing, clocks, electrical and levels open), and so does flat timing (-77.3 ps setup, -46.2 ps hold). The new top's global route shows a hold miss of 25.5 ps from the filter's slot outputs into output skid registers clocked 78 ps after the target. RTL freeze is declared (doc/plan.rst); five RTL changes have been made since, each for a failing run or report. `make signoff` has not run end to end. The late change has not started.
+**Status: not signed off; the filter signs off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, two ECO rounds that reroute only the nets they touched, a routing repair stage (off), a threshold swap on the routed database, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. In full pass 9 the filter ends in SIGNOFF PASS (27 checks, +2.0 ps setup, +3.5 ps hold) and the lane in SIGNOFF OPEN with 24 checks passed: setup -0.6 ps on one clock gate clone enable, 9 pins up to 327.9 ps of slew at SS against 320 ps, and port skew 81.5 ps at SS against 47.2 ps on 9 of 5,367 port registers (runs/signoff.rst). Full pass 9's top, built against those views, was signed off only in part (the session's stop ended the run before drc): its static drop failed at 14.06% on VDD at the filter, whose bump straps its M8 stripes did not reach, and slack (hold -9.9 ps at SS, -16.5 ps at FF), electrical (19 pins), port skew (81.2 ps) and routing (2 markers at the filter's edges) were open. Full pass 10 (runs/routing.rst) extends those stripes (1.85% on a redrawn copy of that top), starts the ECO router again in a new process after DRT-1231 (the lane's second round then converges where it had stalled at 4,378 violations), trims the lane's port registers' clock branches in its second round, runs two ECO rounds with the routers capped at 40 iterations, and keeps top wires off partition edges while the router runs; the lane's second round and the top's rebuild against its views were still running when this was written, so the lane's and the top's figures stand from full pass 9 and full pass 7. Flat timing stands from full pass 7's top (-77.3 ps setup, -46.2 ps hold). RTL freeze is declared (doc/plan.rst); five RTL changes have been made since, each for a failing run or report. `make signoff` has not run end to end. The late change has not started.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 9 
 | starting utilization | lane 52%, filter 54% | 52.0%, 54.0% at floorplan (55%, 57% placed) | placement 2 |
 | channels between partitions | at most 12 um | 10.8 um | placement 2 |
 | SLVT share | at most 35% of cells | lane 976 of 52,937 cells (1.8%) and filter 127 of 23,672 (0.5%) in the final databases of full pass 9, top 527 of 28,152 (1.9%) in full pass 7's; 11 cells or fewer per level at placement | full passes 7 and 9, placement 2 |
-| static IR drop | 1% per partition, 2% at the top | lane 0.28% and filter 0.29% at sign-off (full pass 9); top 1.92% VSS at `u_lane1`'s supply pin and 1.66% VDD at `u_lane3`'s at sign-off, with the bumps as sources (full pass 6: 2.46% and 2.02%) | full passes 7 and 9 |
+| static IR drop | 1% per partition, 2% at the top | lane 0.28% and filter 0.29% at sign-off (full pass 9); top 1.92% VSS at `u_lane1`'s supply pin and 1.66% VDD at `u_lane3`'s at sign-off, with the bumps as sources (full pass 7); full pass 9's top run: 14.06% VDD at `u_filter`, whose M8 stripes did not reach its bump straps, and 1.85% VDD and 1.93% VSS on a copy with the stripes redrawn as the grid stage now draws them | full passes 7, 9 and 10 |
 | scan chains | at most 1,000 flip-flops, every chain shifts | longest 814 (lane), 842 (filter), 856 (top); shift simulation passes on the final netlists of the lane and the filter of full pass 9 and on the top's of full pass 6 (with the lane's of full pass 2 and the filter's of full pass 1) | full passes 6 and 9 |
 | planned cells | lane 20,000, filter 22,000, top 12,000 | 41,304, 17,365 (six terms), 16,949 after synthesis, without the load buffers that the flow removes | runs/synthesis.rst |
 | mutants caught | 26 of 30, 14 of 20 | top 27 and 19, lane 29 and 16, filter 28 and 19 | CI |
