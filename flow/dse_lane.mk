@@ -49,16 +49,17 @@ export MAX_ROUTING_LAYER := M6
 # extracted wires, so this stage keeps a small margin
 export ROUTE_HOLD_MARGIN_PS := 5
 
-# two ECO rounds. Full pass 9's first round, rerouting only the nets that it touched, went
+# one ECO round. Full pass 9's first round, rerouting only the nets that it touched, went
 # from -56.0 ps of setup on the routed wires to -16.0 ps on its own and routed clean in 20
-# iterations, and left -0.6 ps and 9 slew misses on its extracted wires. Its second round
-# stood at 4,378 violations after 12 iterations: the router had stopped on DRT-1231 30%
-# into its first pass and began again in the same session with that pass's markers (the
-# retry now runs in a new process, flow/eco.tcl). The second round also trims the port
-# registers' clock arrivals: nine link FIFO entries stood up to 81.5 ps after their mean at
-# SS against 47.2 ps (flow/port_trim.tcl).
-export ECO_ROUNDS := 2
-export PORT_TRIM_ROUND := eco2
+# iterations. Its second round first stood at 4,378 violations after 12 iterations, since
+# the router, stopped by DRT-1231, began again in the same session with its markers (the
+# retry now runs in a new process, flow/eco.tcl). With that, full pass 10's second round,
+# which also trimmed the port registers' clock branches (flow/port_trim.tcl), ended with two
+# 3 nm M3 shorts between net11218 and VDD that sign-off's lvs reads as a short, and with 16
+# pins over the slew limit at SS where its first round's wires had one: its repair estimates
+# the nets it changes on placement, which put a 338 ps pin under the limit. The lane runs one round until a second one routes
+# clean and repairs on wires it can trust.
+export ECO_ROUNDS := 1
 
 # ECO hold margin: 20 ps found 6,331 endpoints, mostly link FIFO scan inputs, and added
 # 5,982 hold buffers whose full reroute had not converged after an hour (full pass 3)
