@@ -295,7 +295,7 @@ The static IR-drop limit of 3% of the supply is shared between the levels becaus
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters on the west edge. Every ``clk`` register in the engine shares one target latency, so the top's registers, both port stages included, are balanced to a partition's pin latency plus its own tree. Port registers must stay within 47 ps of their mean. The tree builder balances on estimates, so where a partition's port registers end up outside that band on extracted wires, its last ECO round removes the builder's delay buffers above the late ones, where no port register below them then falls out of the band, and sizes up a clock gate that still drives a late one (flow/port_trim.tcl; the lane's second round). The window and row-buffer macros are clocked through their wrappers' gates, which the builder balances with the other gates of their partition. The ``ctrl_clk`` tree is matched to the ``clk`` tree in insertion delay.
+``clk`` enters on the west edge. Every ``clk`` register in the engine shares one target latency, so the top's registers, both port stages included, are balanced to a partition's pin latency plus its own tree. Port registers must stay within 47 ps of their mean. The tree builder balances on estimates, so port registers can end up outside that band on extracted wires. The flow has an ECO step that removes the builder's delay buffers above late port registers, where no port register below them then falls out of the band, and sizes up a clock gate that still drives a late one (flow/port_trim.tcl). No level uses it yet: in the lane's second ECO round of full pass 10 it took port skew from 81.5 ps to 54.4 ps at SS, short of 47.2 ps because its estimate for the changed nets read about 14 ps early, and that round left a short (runs/routing.rst). The window and row-buffer macros are clocked through their wrappers' gates, which the builder balances with the other gates of their partition. The ``ctrl_clk`` tree is matched to the ``clk`` tree in insertion delay.
 
 The tree builder clocks each clock gate ahead of its registers by the delay of the gate and of the subtree below it, and that lead is lost from the gate's enable path. A gate that drives 150 registers through buffers leads them by about 200 ps. Before the tree is built, the flow therefore splits every gate into clones that each drive at most 16 nearby registers lying within 20 um of each other in each direction, with the original's enable and test enable, so that the lead falls to one gate and two buffer levels (about 130 ps in a partition). The gate of an SRAM wrapper drives only its macro's clock pin. It is placed at that pin and sized up, so that the pin sees a short wire and meets the clock slew limit.
 
