@@ -526,3 +526,13 @@ Top, full pass 9 (run ended by the session's stop)
 - ir: VDD drop 14.06% (98.4 mV), the worst node being ``u_filter``'s supply; VSS 1.93%.
 
 The VDD drop was traced on that database in a scratch session: the filter's VDD bumps stand on the M9 straps just west (201.56 to 205.56 um) and east (244.76 to 248.76 um) of the filter, whose edges are at 204.62 and 244.31 um, while the M8 stripes over it ended 1 um inside its edges (205.62 and 243.31 um), so that no stripe met a bump strap. The filter was fed only through the strip's M8 rows and up its three inner M9 straps (up to 22 mA on each near y 40 um; ir/VDD.current.csv). In an earlier top whose filter stood 3.02 um further west, the stripes had crossed the west bump strap. The power grid stage now runs those stripes 3 um beyond the partition's edges, stopped 0.4 um short of the other rail's M8 in the channel, and gives a strap that a stripe only partly covers a via array cut to the overlap (flow/pdn.tcl). A copy of this pass's final database with its partition stripes redrawn that way (a scratch script, /var/cache/mikulov-dse/irfix) read 1.85% on VDD and 1.93% on VSS in ``signoff run --only ir`` (from a copy of signoff/dse_top.toml naming that database; SIGNOFF PARTIAL, ir passed); the redrawn stripes had no other rail's M8 within 100 nm in a scratch check. The top of full pass 10 is built with the change.
+
+Lane, full pass 10
+------------------
+
+Two sign-off runs of full pass 10's lanes, each with the lane's configuration pointed at the build folder, were read while they ran; neither had ended when this was written, so drc, routing, mutants, ir and the later checks are not reported here.
+
+- Second ECO round (/var/cache/mikulov-dse/lane_p10, run in /var/cache/mikulov-dse/so_lane_p10): lvs failed on a short between VDD and ``net11218`` (the round's two M3 markers); slack -3.4 ps at SS (1 of 20,922 endpoints, ``u_parser.fit_next_span[279]_reg`` to a read select clone's enable); electrical 16 pins over 320 ps at SS, up to 327.1 ps; port skew 54.4 ps at SS (2 of 5,367 port registers), passing at TT, after the port trim.
+- One ECO round (/var/cache/mikulov-dse/lane_p10r1, the lane that the committed flow now builds, run in /var/cache/mikulov-dse/so_lane_p10r1): lock, placement, size, structure, design, grid, crossings, equiv and lvs passed; slack -2.8 ps at SS (1 of 20,922 endpoints, ``u_parser.pointer_hot[0]_reg`` to ``u_link_fifo.g_copied.g_select[0].u_select_gate.u_icg_clone2/ENA``); electrical 10 pins over 320 ps at SS, up to 331.2 ps (8 at TT, 11 at FF up to 338.3 ps); port skew 85.2 ps at SS (10 of 5,367, ``u_link_fifo.entries[164]_reg`` at 374.8 ps against a mean of 289.6 ps) and 61.4 ps at TT. Its final stage had read -2.5 ps setup and +5.0 ps hold (final_timing.txt; 119 cells swapped to SLVT, -14.4 ps before).
+
+The lane's pending rows give the second run's figures. Both lanes' LEF views equal full pass 9's.
