@@ -530,7 +530,7 @@ The VDD drop was traced on that database in a scratch session: the filter's VDD 
 Lane, full pass 10
 ------------------
 
-Two sign-off runs of full pass 10's lanes, each with the lane's configuration pointed at the build folder, were read while they ran; neither had ended when this was written, so drc, routing, mutants, ir and the later checks are not reported here.
+Two sign-off runs of full pass 10's lanes were made, each with the lane's configuration pointed at the build folder. The first ended in SIGNOFF FAIL (23 checks passed; routing and lvs failed; slack, clocks and electrical open). The second was read while it ran and had not ended when this was written, so its drc, routing, mutants, ir and later checks are not reported here.
 
 - Second ECO round (/var/cache/mikulov-dse/lane_p10, run in /var/cache/mikulov-dse/so_lane_p10): lvs failed on a short between VDD and ``net11218`` (the round's two M3 markers); slack -3.4 ps at SS (1 of 20,922 endpoints, ``u_parser.fit_next_span[279]_reg`` to a read select clone's enable); electrical 16 pins over 320 ps at SS, up to 327.1 ps; port skew 54.4 ps at SS (2 of 5,367 port registers), passing at TT, after the port trim.
 - One ECO round (/var/cache/mikulov-dse/lane_p10r1, the lane that the committed flow now builds, run in /var/cache/mikulov-dse/so_lane_p10r1): lock, placement, size, structure, design, grid, crossings, equiv and lvs passed; slack -2.8 ps at SS (1 of 20,922 endpoints, ``u_parser.pointer_hot[0]_reg`` to ``u_link_fifo.g_copied.g_select[0].u_select_gate.u_icg_clone2/ENA``); electrical 10 pins over 320 ps at SS, up to 331.2 ps (8 at TT, 11 at FF up to 338.3 ps); port skew 85.2 ps at SS (10 of 5,367, ``u_link_fifo.entries[164]_reg`` at 374.8 ps against a mean of 289.6 ps) and 61.4 ps at TT. Its final stage had read -2.5 ps setup and +5.0 ps hold (final_timing.txt; 119 cells swapped to SLVT, -14.4 ps before).
