@@ -73,6 +73,10 @@ export PARTITION_KEEPOUT :=
 # route left three M6 shorts 0.04 to 0.09 um inside the filter's edges, as every top route
 # of full passes 3 to 9 left its markers at partition edges
 export ROUTE_KEEPOUT := 0.1
+# global-route overflow only at the partitions' pin edges (flow/grt_overflow.tcl): a build
+# against the lane's global-route views of full pass 11 stopped with three gcell edges into
+# the filter's west pins over by one (GRT-0116), and with M4's adjustment at 0 one remained
+export GRT_EDGE_OVERFLOW := dse_lane dse_filter
 # hold on global-route and extracted wires with 10 ps of margin, as in the partitions;
 # hold repair was skipped in full pass 3, whose misses were clock skew
 export ROUTE_HOLD_MARGIN_PS := 10

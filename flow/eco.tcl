@@ -222,7 +222,8 @@ if {$::env(ROUTE_SHADOW_LAYER) ne ""} {
 }
 
 # repair on the extracted wires
-global_route -start_incremental
+source $::env(FLOW_DIR)/grt_overflow.tcl
+global_route -start_incremental {*}[grt_flags]
 # the tree's clock gate clones load scan_en, which repair leaves alone under case analysis
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 {*}$::env(ROUTE_WIRE_LIMIT)
@@ -396,7 +397,7 @@ if {$rerouted == 0} {
 # shapes or V1 and V2 vias cross a new or resized cell, since the router did not clear
 # the shorts where new cells landed on routed wires (the first full pass: 54 to 249 shorts
 # after 20 passes when only changed nets were routed again)
-global_route -end_incremental -congestion_report_file $out/reports/congestion_$eco_name.rpt
+grt_route $out/reports/congestion_$eco_name.rpt -end_incremental
 proc crossing_nets {block moved} {
   set bin 4000
   set margin 40

@@ -84,7 +84,8 @@ if {$::env(PARTITION_KEEPOUT) ne ""} {
   puts "keep-out: $strips strips of $::env(PARTITION_KEEPOUT) um"
 }
 pin_access
-global_route -congestion_report_file $out/reports/congestion.rpt
+source $::env(FLOW_DIR)/grt_overflow.tcl
+grt_route $out/reports/congestion.rpt
 
 # at the top, clock leaves are aligned on the routed wires before any repair
 # (buffers inserted during an incremental global route crash the legalizer, so the whole
@@ -94,7 +95,7 @@ if {$::env(LEAF_ALIGN)} {
   source $::env(FLOW_DIR)/leaf_align.tcl
   leaf_align $out/reports/leaf_align.txt
   detailed_placement -max_displacement {500 500}
-  global_route -congestion_report_file $out/reports/congestion_leaf_align.rpt
+  grt_route $out/reports/congestion_leaf_align.rpt
   estimate_parasitics -global_routing
   leaf_align_check $out/reports/leaf_align.txt
 }
@@ -106,9 +107,9 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) {*}$::env(ROUTE_WIRE_LIMIT)
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
+global_route -start_incremental {*}[grt_flags]
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+grt_route $out/reports/congestion_repair.rpt -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION) -repair_tns 100
@@ -122,9 +123,9 @@ if {!$::env(ROUTE_HOLD_REPAIR)} {
   puts $file "[file rootname [file tail [info script]]]: $message"
   close $file
 }
-global_route -start_incremental
+global_route -start_incremental {*}[grt_flags]
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_timing.rpt
+grt_route $out/reports/congestion_timing.rpt -end_incremental
 
 estimate_parasitics -global_routing
 set timing $out/reports/global_route_timing.txt

@@ -150,6 +150,10 @@ export ECO_REROUTE := touched
 # route and ECO stages (ROUTE_KEEPOUT, flow/keepout.tcl)
 export PARTITION_KEEPOUT :=
 export ROUTE_KEEPOUT :=
+# masters of the partitions at whose edges global-route overflow is allowed, and how far
+# from an edge (um) a congested gcell may lie (flow/grt_overflow.tcl); empty: none anywhere
+export GRT_EDGE_OVERFLOW :=
+export GRT_EDGE_REACH := 1.2
 # detailed routing iterations of an ECO round (empty: ROUTE_ITERATIONS)
 export ECO_ROUTE_ITERATIONS :=
 # cells freed for sizing from the ECO stage on, beside LATE_SIZING_CELLS
