@@ -346,5 +346,35 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 0 after the first round, 2 in the second
      - not read
      - not read
+   * - full pass 11
+     - ``dse_filter``
+     - from synthesis on an empty build folder (new machine): routed to 0 violations (38 min), one ECO round (0 after 12 iterations, 24.5 min), threshold swap (67 cells; no slew miss for the new slew passes), GDS, views; sign-off not yet run
+     - +10.1 at global route, -45.9 extracted, +2.5 after the swap, +8.3 final
+     - 0 at global route, -703.6 extracted, 0 final
+     - +4.8 at global route, +0.4 extracted, +3.8 final
+     - 0
+     - 0 after routing and after the ECO round
+     - not read
+     - 65% (final stage)
+   * - full pass 11
+     - ``dse_lane``
+     - from synthesis on an empty build folder: detailed routing at 7 violations from about its 28th iteration to its 48th, still running when this was written (cap 64)
+     - +2.1 after the tree, -60.6 at global route
+     - -419.8 at global route
+     - +8.3 after the tree, +4.7 at global route
+     - 0
+     - 7 during routing
+     - not read
+     - not read
+   * - full pass 11
+     - ``dse_top`` (trial)
+     - against the lane's global-route views: global route stopped on GRT-0116 (3 gcells over by one at the filter's west pins); with overflow allowed at partition edges it went on into repair
+     - not read
+     - not read
+     - not read
+     - 3 gcells at the filter's west edge
+     - not run
+     - not read
+     - not read
 
-Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the ten full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
+Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the eleven full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
