@@ -69,3 +69,9 @@ export ECO_HOLD_MARGIN_PS := 10
 # about one core, and was stopped in its 51st after 45 minutes; its first round reached 0
 # after 33
 export ECO_ROUTE_ITERATIONS := 40
+# the route stage's router stops after 40 iterations too: full pass 11's lane, from its own
+# global route, stood at 7 violations from about its 28th iteration to its 51st and more,
+# single iterations taking up to 24 minutes, where full pass 7's reached 0 after its 36th;
+# the ECO round's router then works on whatever markers the route stage leaves, as the top's
+# first round of full pass 10 did on its route stage's three
+export ROUTE_ITERATIONS := 40

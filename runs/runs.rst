@@ -368,12 +368,12 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - not read
    * - full pass 11
      - ``dse_top`` (trial)
-     - against the lane's global-route views: global route stopped on GRT-0116 (3 gcells over by one at the filter's west pins); with overflow allowed at partition edges it went on into repair
-     - not read
-     - not read
-     - not read
+     - against the lane's global-route views: global route stopped on GRT-0116 (3 gcells over by one at the filter's west pins); with overflow allowed at partition edges, global route (75 min) and detailed routing with 0.1 um keep-out strips, at 47 violations after 54 iterations when this was written
+     - +5.9 at global route
+     - 0 at global route
+     - -8.1 at global route
      - 3 gcells at the filter's west edge
-     - not run
+     - 47 during routing
      - not read
      - not read
 
