@@ -72,7 +72,11 @@ export PARTITION_KEEPOUT :=
 # the same strips only while the detailed router runs (flow/keepout.tcl): full pass 10's
 # route left three M6 shorts 0.04 to 0.09 um inside the filter's edges, as every top route
 # of full passes 3 to 9 left its markers at partition edges
-export ROUTE_KEEPOUT := 0.1
+# off again: full pass 11's top trial with them ended its route with 47 markers, 41 of them
+# shorts between a strip and another obstruction (30 on M2 at x 2.06 to 2.16 um, the lanes'
+# west edges; the rest on M6 at the filter's edges), which vanish with the strips but held
+# the router, and 6 real M6 shorts at the filter's edges, where full pass 10 had 3 without them
+export ROUTE_KEEPOUT :=
 # global-route overflow only at the partitions' pin edges (flow/grt_overflow.tcl): a build
 # against the lane's global-route views of full pass 11 stopped with three gcell edges into
 # the filter's west pins over by one (GRT-0116), and with M4's adjustment at 0 one remained
