@@ -61,6 +61,14 @@ export ROUTE_HOLD_MARGIN_PS := 5
 # clean and repairs on wires it can trust.
 export ECO_ROUNDS := 1
 
+# port-register clock trim in that round (flow/port_trim.tcl): port skew read 81.5 ps (full
+# pass 9) and 85.2 ps (full pass 10) at SS against 5% of the period, 47.2 ps. In full pass
+# 10's second round the trim took it to 54.4 ps, where its own estimate had put every port
+# register within 40.8 ps of the mean, about 14 ps short; so it trims branches later than
+# the band less 15 ps
+export PORT_TRIM_ROUND := eco
+export PORT_TRIM_PS := 15
+
 # ECO hold margin: 20 ps found 6,331 endpoints, mostly link FIFO scan inputs, and added
 # 5,982 hold buffers whose full reroute had not converged after an hour (full pass 3)
 export ECO_HOLD_MARGIN_PS := 10

@@ -207,8 +207,8 @@ if {$eco_name eq "eco" && $::env(CTS_SIDES_MASTER) ne ""} {
 if {[info exists ::env(PORT_TRIM_ROUND)] && $::env(PORT_TRIM_ROUND) eq $eco_name} {
   source $::env(FLOW_DIR)/port_trim.tcl
   lassign [port_trim $block [expr {0.05 * $::env(CLOCK_PERIOD_PS)}] $::env(PORT_TRIM_PS) $::env(PORT_TRIM_SKIP) \
-    $out/reports/${eco_name}_port_trim.txt] removed sized
-  puts "port trim: $removed delay buffers removed, $sized clock gates sized up"
+    $out/reports/${eco_name}_port_trim.txt] removed sized delayed
+  puts "port trim: $removed delay buffers removed, $sized clock gates sized up, $delayed delay buffers added"
 }
 
 # the top's layers as in the global route stage

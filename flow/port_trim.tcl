@@ -12,7 +12,13 @@
 #  - a builder delay buffer above a register later than the mean by more than the band less
 #    PORT_TRIM_PS goes, where every port register below it then stays inside the band less
 #    PORT_TRIM_PS; its loads move to its input net;
-#  - a clock gate that still drives such a register is sized up one step (ICGx1 to x5).
+#  - a clock gate that still drives such a register is sized up one step (ICGx1 to x5);
+#  - a register earlier than the mean by more than the band less PORT_TRIM_PS gets a delay
+#    buffer ahead of the clock cell that drives it, where no port register below that cell
+#    then stands late.
+# Each clock is judged on its own registers and their own mean, as sign-off judges it: a
+# register belongs to the net at the root of its clock path (the clock port's net, or the
+# first net whose driver is no clock cell).
 # Repair after it sees the new clock arrivals, so hold and setup are repaired against them.
 
 proc port_trim_is_register {master} {
@@ -24,6 +30,16 @@ proc port_trim_is_clock_cell {master} {
                 [string match HB* $master]}]
 }
 
+# a port that PORT_TRIM_SKIP names, by name or by a pattern such as scan_in*
+proc port_trim_skipped {skip_ports name} {
+  foreach pattern $skip_ports {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # registers on paths from and to the level's ports, through combinational cells only
 proc port_trim_registers {block skip_ports} {
   set registers [dict create]
@@ -31,7 +47,7 @@ proc port_trim_registers {block skip_ports} {
   set queue {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [lsearch -exact $skip_ports [$bterm getName]] >= 0} {
+    if {$net eq "NULL" || [port_trim_skipped $skip_ports [$bterm getName]]} {
       continue
     }
     if {[$bterm getIoType] eq "INPUT"} {
@@ -134,6 +150,29 @@ proc port_trim_below {inst} {
   return $found
 }
 
+# the net at the root of a register's clock path
+proc port_trim_root {inst} {
+  set iterm [$inst findITerm CLK]
+  set root ""
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set root [[$iterm getNet] getName]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![port_trim_is_clock_cell [[$driver getMaster] getName]]} {
+      break
+    }
+    set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  }
+  if {$root eq ""} {
+    error "port trim: no clock net at [$inst getName]/CLK"
+  }
+  return $root
+}
+
 proc port_trim_arrivals {registers} {
   set arrivals [dict create]
   dict for {name inst} $registers {
@@ -152,13 +191,29 @@ proc port_trim_mean {arrivals} {
 
 proc port_trim {block band_ps margin_ps skip_ports report_file} {
   set report [open $report_file w]
-  set registers [port_trim_registers $block $skip_ports]
+  set groups [dict create]
+  dict for {name inst} [port_trim_registers $block $skip_ports] {
+    dict set groups [port_trim_root $inst] $name $inst
+  }
+  set removed 0
+  set sized 0
+  foreach root [lsort [dict keys $groups]] {
+    lassign [port_trim_clock $block $root [dict get $groups $root] $band_ps $margin_ps $report] group_removed group_sized
+    incr removed $group_removed
+    incr sized $group_sized
+  }
+  close $report
+  return [list $removed $sized]
+}
+
+# one clock's port registers
+proc port_trim_clock {block root registers band_ps margin_ps report} {
   set arrivals [port_trim_arrivals $registers]
   set mean [port_trim_mean $arrivals]
   set high [expr {$mean + $band_ps - $margin_ps}]
   set low [expr {$mean - $band_ps + $margin_ps}]
-  puts $report [format "%d port registers, mean arrival %.1f ps at SS, band %.1f ps, trimmed above %.1f" \
-    [dict size $registers] $mean $band_ps $high]
+  puts $report [format "clock root %s: %d port registers, mean arrival %.1f ps at SS, band %.1f ps, trimmed above %.1f" \
+    $root [dict size $registers] $mean $band_ps $high]
   set late {}
   dict for {name value} $arrivals {
     if {$value > $high} {
@@ -258,6 +313,7 @@ proc port_trim {block band_ps margin_ps skip_ports report_file} {
     incr sized
     puts $report "sized $gate_name from $master to [$larger getName]"
   }
+  set delayed [port_trim_early $registers $band_ps $margin_ps $report]
   set arrivals [port_trim_arrivals $registers]
   set mean [port_trim_mean $arrivals]
   set spread 0.0
@@ -265,6 +321,92 @@ proc port_trim {block band_ps margin_ps skip_ports report_file} {
     set spread [expr {max($spread, abs($value - $mean))}]
   }
   puts $report [format "after: mean %.1f ps, farthest %.1f ps from it (estimates for the changed nets)" $mean $spread]
-  close $report
-  return [list $removed $sized]
+  return [list $removed $sized $delayed]
+}
+
+# the clock pin of a clock cell
+proc port_trim_clock_input {cell} {
+  return [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+}
+
+# Early port registers: a delay buffer (ALIGN_BUFFER) goes ahead of the clock cell that
+# drives the earliest one, where no port register below that cell then stands later than
+# the band less the margin; otherwise it comes out again. Each cell takes up to three, one
+# at a time, and the band is the one round the mean before the first.
+proc port_trim_early {registers band_ps margin_ps report} {
+  set arrivals [port_trim_arrivals $registers]
+  set mean [port_trim_mean $arrivals]
+  set high [expr {$mean + $band_ps - $margin_ps}]
+  set low [expr {$mean - $band_ps + $margin_ps}]
+  set early 0
+  dict for {name value} $arrivals {
+    if {$value < $low} {
+      incr early
+    }
+  }
+  puts $report [format "%d early: below %.1f ps" $early $low]
+  set delayed 0
+  set attempt 0
+  set tries [dict create]
+  while {1} {
+    set pick ""
+    dict for {name value} $arrivals {
+      if {$value >= $low} {
+        continue
+      }
+      set leaf [lindex [port_trim_clock_path [dict get $registers $name]] 0]
+      if {$leaf eq "" || ([dict exists $tries [$leaf getName]] && [dict get $tries [$leaf getName]] >= 3)} {
+        continue
+      }
+      if {$pick eq "" || $value < $pick_value} {
+        set pick $leaf
+        set pick_value $value
+      }
+    }
+    if {$pick eq ""} {
+      break
+    }
+    set pick_name [$pick getName]
+    dict incr tries $pick_name
+    incr attempt
+    set buffer_name port_trim_delay_$attempt
+    lassign [$pick getLocation] x y
+    set pin [get_pins $pick_name/[port_trim_clock_input $pick]]
+    insert_buffer -buffer_cell $::env(ALIGN_BUFFER) -load_pins $pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set inserted [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {![string match ${buffer_name}* [$inserted getName]]} {
+      error "port trim: the buffer before $pick_name is not the one inserted"
+    }
+    set latest ""
+    foreach below [port_trim_below $pick] {
+      if {[dict exists $registers $below]} {
+        set value [port_trim_arrival [dict get $registers $below] CLK]
+        if {$latest eq "" || $value > $latest} {
+          set latest $value
+        }
+      }
+    }
+    if {$latest ne "" && $latest > $high} {
+      set input [[$inserted findITerm A] getNet]
+      set output [[$inserted findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inserted} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inserted
+      odb::dbNet_destroy $output
+      dict set tries $pick_name 3
+      puts $report [format "no delay ahead of %s: a port register below it would stand at %.1f ps" $pick_name $latest]
+    } else {
+      incr delayed
+      puts $report [format "delay %s ahead of %s, earliest port register below it was %.1f ps" \
+        [$inserted getName] $pick_name $pick_value]
+    }
+    set arrivals [port_trim_arrivals $registers]
+  }
+  return $delayed
 }
