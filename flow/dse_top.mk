@@ -101,6 +101,16 @@ export ECO_ROUTE_ITERATIONS := 40
 # detailed routing (4,378 violations after 12 iterations); the top's converged in full pass 7.
 export ECO_ROUNDS := 2
 
+# port-register clock trim in the first round, after its side step (flow/port_trim.tcl),
+# each clock on its own: full pass 9's top read 81.2 ps of port skew on clk at SS against
+# 47.2 ps, and full pass 11's top trial, within 36.0 ps of the mean on its routed wires, had
+# its clk port registers 46.3 ps early after the first round's side step took out the west
+# side's delay buffer. The scan inputs only reach registers through their scan pins, which
+# the functional mode holds off
+export PORT_TRIM_ROUND := eco
+export PORT_TRIM_PS := 15
+export PORT_TRIM_SKIP := clk ctrl_clk scan_en scan_in*
+
 # clock tree: the partitions' pins stay off the builder's macro tree, whose balancing
 # against their views' insertion delay strings hundreds of delay buffers ahead of the
 # top's registers
