@@ -77,6 +77,14 @@ export PARTITION_KEEPOUT :=
 # west edges; the rest on M6 at the filter's edges), which vanish with the strips but held
 # the router, and 6 real M6 shorts at the filter's edges, where full pass 10 had 3 without them
 export ROUTE_KEEPOUT :=
+# M7 closed to the global router within 1.2 um inside each partition's west and east edges
+# (flow/edge_band.tcl): the shorts that the strips were to keep off came from M7 wires on
+# tracks just inside the filter's edges whose vias to M6 landed in its obstruction. Full pass
+# 11's top trial, global route run again from its repaired database with the band, routed
+# to 0 violations after 25 iterations in 28 minutes on 7 threads, where the same database
+# with strips had ended at 47 markers after 64 iterations (127 minutes), and a rerouting of
+# the marked nets alone on the old guides had ended at 4 such shorts
+export ROUTE_EDGE_BAND := M7 1.2
 # global-route overflow only at the partitions' pin edges (flow/grt_overflow.tcl): a build
 # against the lane's global-route views of full pass 11 stopped with three gcell edges into
 # the filter's west pins over by one (GRT-0116), and with M4's adjustment at 0 one remained

@@ -220,6 +220,8 @@ if {$::env(ROUTE_SHADOW_LAYER) ne ""} {
   }
   set_global_routing_layer_adjustment $::env(ROUTE_SHADOW_LAYER) 1.0
 }
+source $::env(FLOW_DIR)/edge_band.tcl
+edge_band_apply
 
 # repair on the extracted wires
 source $::env(FLOW_DIR)/grt_overflow.tcl

@@ -19,6 +19,9 @@ if {$::env(ROUTE_SHADOW_LAYER) ne ""} {
     -clock $::env(MIN_CLOCK_LAYER)-$::env(ROUTE_SHADOW_LAYER)
   set_global_routing_layer_adjustment $::env(ROUTE_SHADOW_LAYER) 1.0
 }
+# the top layer closed along the partitions' west and east edges (flow/edge_band.tcl)
+source $::env(FLOW_DIR)/edge_band.tcl
+edge_band_apply
 # at the top, a partition's obstruction is one wide shape on each of its layers, which asks
 # 0.072 um of its neighbours on M4 to M6 where a minimum wire asks 0.032; the router left such
 # markers at partition edges in every top run of full passes 3 to 7. Strips of

@@ -154,6 +154,9 @@ export ROUTE_KEEPOUT :=
 # from an edge (um) a congested gcell may lie (flow/grt_overflow.tcl); empty: none anywhere
 export GRT_EDGE_OVERFLOW :=
 export GRT_EDGE_REACH := 1.2
+# the top's layer over the partitions closed to the global router along their west and
+# east edges, as layer and width in um (flow/edge_band.tcl); empty in the partitions
+export ROUTE_EDGE_BAND :=
 # detailed routing iterations of an ECO round (empty: ROUTE_ITERATIONS)
 export ECO_ROUTE_ITERATIONS :=
 # cells freed for sizing from the ECO stage on, beside LATE_SIZING_CELLS
