@@ -73,8 +73,8 @@ export PARTITION_KEEPOUT :=
 # route left three M6 shorts 0.04 to 0.09 um inside the filter's edges, as every top route
 # of full passes 3 to 9 left its markers at partition edges
 # off again: full pass 11's top trial with them ended its route with 47 markers, 41 of them
-# shorts between a strip and another obstruction (30 on M2 at x 2.06 to 2.16 um, the lanes'
-# west edges; the rest on M6 at the filter's edges), which vanish with the strips but held
+# shorts of top nets with the strips (30 on M2 at x 2.06 to 2.16 um, the lanes' west edges,
+# where the west ports' nets cross; the rest on M6 at the filter's edges), which vanish with the strips but held
 # the router, and 6 real M6 shorts at the filter's edges, where full pass 10 had 3 without them
 export ROUTE_KEEPOUT :=
 # M7 closed to the global router within 1.2 um inside each partition's west and east edges
