@@ -92,11 +92,18 @@ tee -append -file $timing {report_tns -digits 1}
 tee -append -file $timing {report_check_types -max_slew -max_capacitance -max_fanout}
 
 # each net's pins, their cells and places, to find what repair and legalization touch
+# a master's layout: its name without the threshold flavour, since the kit's flavours of a
+# cell share footprint and pins and differ only in their implant layers, so that a cell
+# that repair only swaps to another flavour keeps its place and its wires
+proc layout_name {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {_ASAP7_75t} name
+  return $name
+}
 proc signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [layout_name [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -347,7 +354,8 @@ if {$::env(ROUTE_HOLD_REPAIR)} {
 } else {
   puts "hold repair skipped (ROUTE_HOLD_REPAIR = 0)"
 }
-# only new and resized cells move while the rest stays where it was routed, and they
+# only new and resized cells move while the rest, and cells that only changed flavour, stay
+# where they were routed; the moved ones
 # keep a site from their neighbours, whose pins the router reached with the old
 # neighbours in place and can find without access otherwise
 set held {}
@@ -356,7 +364,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq $master} {
+    if {[dict exists $before_masters $name] && [layout_name [dict get $before_masters $name]] eq [layout_name $master]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     } else {

@@ -1,8 +1,8 @@
 # A layer closed to the global router along the partitions' west and east edges, inside
 # them (ROUTE_EDGE_BAND: the layer and the band's width in um; empty, nothing changes).
 #
-# The top's markers of full passes 9 to 11 were M6 shorts 0.04 to 0.09 um inside the
-# filter's west and east edges, on nets to its edge pins. Each came from a via between an
+# The top's markers of full passes 10 and 11, and one of full pass 9's two, were M6 shorts
+# 0.04 to 0.09 um inside the filter's west and east edges, on nets to its edge pins. Each came from a via between an
 # M7 wire on a track just inside the edge (x 204.688 um against the edge at 204.624) and M6,
 # whose landing lies in the partition's obstruction: the global router counts M7 over a
 # partition as open, and its guides brought such nets down from M7 in the gcell column just

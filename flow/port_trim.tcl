@@ -197,13 +197,16 @@ proc port_trim {block band_ps margin_ps skip_ports report_file} {
   }
   set removed 0
   set sized 0
+  set delayed 0
   foreach root [lsort [dict keys $groups]] {
-    lassign [port_trim_clock $block $root [dict get $groups $root] $band_ps $margin_ps $report] group_removed group_sized
+    lassign [port_trim_clock $block $root [dict get $groups $root] $band_ps $margin_ps $report] \
+      group_removed group_sized group_delayed
     incr removed $group_removed
     incr sized $group_sized
+    incr delayed $group_delayed
   }
   close $report
-  return [list $removed $sized]
+  return [list $removed $sized $delayed]
 }
 
 # one clock's port registers
