@@ -367,6 +367,36 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - not read
      - not read
    * - full pass 11
+     - ``dse_lane`` (second session)
+     - route stage again from the same global route, cap 40: 7 violations after 40 iterations (103 min); ECO round with the port trim (5 delay buffers out, 2 in) at 282 violations after 20 iterations on one core, stopped; run again with flavour swaps kept in place (/var/cache/mikulov-dse/vt_trial), routing when this was written
+     - -60.6 at global route
+     - -419.8 at global route
+     - +4.7 at global route
+     - 0
+     - 7 after routing
+     - not read
+     - not read
+   * - full pass 11
+     - ``dse_filter`` (second and third builds)
+     - global route run again by a stamp mistake; route (0 violations, 23 min), ECO round, swap, GDS, views and SIGNOFF PASS with the first build's figures; ECO round again with flavour swaps kept in place, running when this was written
+     - +8.3 final
+     - 0 final
+     - +3.8 final
+     - 0
+     - 0 after routing and after the ECO round
+     - not read
+     - 65% (final stage)
+   * - full pass 11
+     - ``dse_top`` (trial, M7 bands)
+     - the trial's repaired database routed globally again with M7 closed 1.2 um inside the partitions' west and east edges: detailed routing to 0 violations (25 iterations, 28 min); first ECO round 3 markers at the filter's east edge, second round 0
+     - -62.8 extracted before the first round, -41.5 before the second, -33.0 after it
+     - not read
+     - -18.1 extracted before the first round, -11.8 before the second, met after it
+     - 3 gcells at the filter's west edge
+     - 0 after routing, 3 after the first ECO round, 0 after the second
+     - not read
+     - not read
+   * - full pass 11
      - ``dse_top`` (trial)
      - against the lane's global-route views: global route stopped on GRT-0116 (3 gcells over by one at the filter's west pins); with overflow allowed at partition edges, global route (75 min) and detailed routing with 0.1 um keep-out strips, at 47 violations after 54 iterations when this was written
      - +5.9 at global route

@@ -536,3 +536,8 @@ Two sign-off runs of full pass 10's lanes were made, each with the lane's config
 - One ECO round (/var/cache/mikulov-dse/lane_p10r1, the lane that the committed flow now builds, run in /var/cache/mikulov-dse/so_lane_p10r1): lock, placement, size, structure, design, grid, crossings, equiv and lvs passed; slack -2.8 ps at SS (1 of 20,922 endpoints, ``u_parser.pointer_hot[0]_reg`` to ``u_link_fifo.g_copied.g_select[0].u_select_gate.u_icg_clone2/ENA``); electrical 10 pins over 320 ps at SS, up to 331.2 ps (8 at TT, 11 at FF up to 338.3 ps); port skew 85.2 ps at SS (10 of 5,367, ``u_link_fifo.entries[164]_reg`` at 374.8 ps against a mean of 289.6 ps) and 61.4 ps at TT. Its final stage had read -2.5 ps setup and +5.0 ps hold (final_timing.txt; 119 cells swapped to SLVT, -14.4 ps before).
 
 The lane's pending rows give the second run's figures. Both lanes' LEF views equal full pass 9's.
+
+Filter, full pass 11
+--------------------
+
+``signoff run signoff/dse_filter.toml -j 4 --record`` ran twice on build/dse_filter in this pass: on its first build from synthesis, and on its second build from a repeated global route (runs/routing.rst, Full pass 11, continued). Both ended in SIGNOFF PASS in about 20 minutes with 27 checks passed (frozen, antenna, rebuilt, levels, goals, faults and record had nothing to judge or are no sign-off items) and wrote the same 14 figures to runs/signoff.csv as full pass 9, which the file already held: +2.0 ps setup and +3.5 ps hold, 26,420 cells after synthesis, cell area 3,765 um2, wire 229,831 um, 43.9 mW, 22,292 timed endpoints. ``scripts/scan_shift dse_filter`` passed on the first build's final netlist (six chains of 841 and 842 flops, 942 shift cycles), and ``scripts/reset_xcheck rtl`` passed. The filter's ECO round now runs again with the flavour rule of flow/eco.tcl, so these runs stand for the build before it.
