@@ -6,7 +6,7 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off; the filter signs off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (off), a threshold swap on the routed database, fill and stream-out (runs/routing.rst), and every level has a routed database and GDS. In full pass 9 the filter ends in SIGNOFF PASS (27 checks, +2.0 ps setup, +3.5 ps hold) and the lane in SIGNOFF OPEN with 24 checks passed: setup -0.6 ps on one clock gate clone enable, 9 pins up to 327.9 ps of slew at SS against 320 ps, and port skew 81.5 ps at SS against 47.2 ps on 9 of 5,367 port registers (runs/signoff.rst). Full pass 9's top, built against those views, was signed off only in part (the session's stop ended the run before drc): its static drop failed at 14.06% on VDD at the filter, whose bump straps its M8 stripes did not reach, and slack (hold -9.9 ps at SS, -16.5 ps at FF), electrical (19 pins), port skew (81.2 ps) and routing (2 markers at the filter's edges) were open. Full pass 10 (runs/routing.rst, runs/signoff.rst) extends those stripes (1.85% on a redrawn copy of that top), starts the ECO router again in a new process after DRT-1231, caps the ECO rounds' routers at 40 iterations, and keeps top wires off partition edges while the router runs. The lane's second ECO round, with a trim of the port registers' clock branches, then routed to two markers that are a short to VDD, so the lane keeps one round; that lane reads -2.8 ps setup, 10 slow pins and 85.2 ps port skew at SS at sign-off, lvs passing (the run had not ended). The top of full pass 10 was rebuilt against full pass 9's views, routed with 3 markers at the filter's edges and stopped in its first ECO round, and has not yet been built against this lane, so the top's figures stand from full pass 7 and full pass 9's partial run. Full pass 11 builds every level again from the committed files, since the machine that held the build folder was replaced: the filter came out with full pass 9's figures (+8.3 ps setup, +3.8 ps hold at its final stage; not yet signed off in this pass), the lane from synthesis was still in detailed routing at 7 violations when this was written, and a top trial against the lane's global-route views showed global-route overflow at the filter's pin edges, which the flow now allows there and nowhere else. The swap stage now also swaps the drivers of nets over the slew limit and the registers that launch a missing path. The figures above come from build folders that are gone. Flat timing stands from full pass 7's top (-77.3 ps setup, -46.2 ps hold). RTL freeze is declared (doc/plan.rst); five RTL changes have been made since, each for a failing run or report. `make signoff` has not run end to end. The late change has not started.
+**Status: not signed off; the filter signs off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (off), a threshold swap on the routed database, fill and stream-out (runs/routing.rst). Full pass 11 builds every level again from the committed files, since the machine that held the build folder was replaced. The filter gives full pass 9's figures again and ends in SIGNOFF PASS (27 checks, +2.0 ps setup, +3.5 ps hold; runs/signoff.rst); its ECO round now runs again with the flavour rule below. The lane's route stage ends at 7 violations; its ECO round, which now trims the port registers' clock branches, stood at 282 violations after 20 iterations on one core and was stopped, and runs again with flavour swaps kept in place (the kit's threshold flavours share footprint and pins), which halves the nets it reroutes. The lane's sign-off figures stand from full passes 9 and 10 (setup -2.8 ps on one clock gate clone enable, 10 pins up to 331.2 ps of slew at SS, port skew 85.2 ps against 47.2 ps; lvs and drc pass). The top has been built in full pass 11 only in trial folders against views written from the lane's global-route database: its markers, M6 shorts just inside the filter's edges, came from M7 tracks inside the edges that the global router's guides used, and with M7 closed to the global router within 1.2 um inside each partition's west and east edges (flow/edge_band.tcl) the trial routed to 0 violations, and to 0 again after its second ECO round, with -33.0 ps of setup left into lane 1's link and one pin over the slew limit. The port trim now takes each clock on its own and delays early registers too, and the top trims in its first round. The top's figures stand from full pass 7 and full pass 9's partial run; flat timing stands from full pass 7's top (-77.3 ps setup, -46.2 ps hold). RTL freeze is declared (doc/plan.rst); five RTL changes have been made since, each for a failing run or report. `make signoff` has not run end to end. The late change has not started.
 
 ## Targets and results
 
