@@ -60,3 +60,9 @@ export PORT_BUFFERS := needed
 # ECO hold margin: 20 ps found 6,331 endpoints and added 5,982 hold buffers in the lane's
 # ECO stage (full pass 3), all of them rerouted; the filter keeps the 10 ps of full pass 2
 export ECO_HOLD_MARGIN_PS := 10
+# the filter's round moves flavour swaps as before (flow/eco.tcl): with them kept in place
+# its round of full pass 11 took back 7.5 ps, and sign-off failed at -5.5 ps setup on the
+# key select broadcast from cfg_key_sel[0], whose cells are all SLVT already so that the
+# swap stage cannot take it back; the round it replaced signed off at +2.0 ps, and the
+# filter's router converges in 12 iterations either way
+export ECO_KEEP_FLAVOUR := 0

@@ -94,8 +94,15 @@ tee -append -file $timing {report_check_types -max_slew -max_capacitance -max_fa
 # each net's pins, their cells and places, to find what repair and legalization touch
 # a master's layout: its name without the threshold flavour, since the kit's flavours of a
 # cell share footprint and pins and differ only in their implant layers, so that a cell
-# that repair only swaps to another flavour keeps its place and its wires
+# that repair only swaps to another flavour keeps its place and its wires (where
+# ECO_KEEP_FLAVOUR is 1; with 0 such a cell moves and its nets are routed again)
 proc layout_name {master_name} {
+  if {$::env(ECO_KEEP_FLAVOUR) == 0} {
+    return $master_name
+  }
+  if {$::env(ECO_KEEP_FLAVOUR) != 1} {
+    error "ECO_KEEP_FLAVOUR is '$::env(ECO_KEEP_FLAVOUR)', not 0 or 1"
+  }
   regsub {_ASAP7_75t_(L|R|SL)$} $master_name {_ASAP7_75t} name
   return $name
 }

@@ -145,6 +145,10 @@ export ROUTE_WIRE_LIMIT :=
 export ECO_SLEW_MARGIN := 20
 # ECO reroute: touched (changed nets and nets crossing new or resized cells) or all
 export ECO_REROUTE := touched
+# cells that repair only swaps to another threshold flavour keep their place and wires
+# (flow/eco.tcl): the lane's round of full pass 11 otherwise moved 1,088 cells and rerouted
+# 2,278 nets, and its router ran on one core at 7 to 12 minutes an iteration
+export ECO_KEEP_FLAVOUR := 1
 # routing keep-out along partition edges at the top (um; empty for none): in the global
 # route stage's database (PARTITION_KEEPOUT), or only while the detailed router runs in the
 # route and ECO stages (ROUTE_KEEPOUT, flow/keepout.tcl)
