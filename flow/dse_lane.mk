@@ -83,3 +83,9 @@ export ECO_ROUTE_ITERATIONS := 40
 # the ECO round's router then works on whatever markers the route stage leaves, as the top's
 # first round of full pass 10 did on its route stage's three
 export ROUTE_ITERATIONS := 40
+# the routing repair stage reroutes the nets that the ECO round's markers name, in up to two
+# rounds (flow/repair.tcl): the lane's ECO round of full pass 11, with flavour swaps kept in
+# place, stood at 6 violations from its 34th iteration, where the route stage had left 7;
+# in that pass's top trial the stage rerouted the nets of 7 markers and left 4, all of the
+# kind that the global route's guides asked for (flow/edge_band.tcl)
+export REPAIR_ROUNDS := 2
