@@ -368,17 +368,17 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - not read
    * - full pass 11
      - ``dse_lane`` (second session)
-     - route stage again from the same global route, cap 40: 7 violations after 40 iterations (103 min); ECO round with the port trim (5 delay buffers out, 2 in) at 282 violations after 20 iterations on one core, stopped; run again with flavour swaps kept in place (/var/cache/mikulov-dse/vt_trial), routing when this was written
+     - route stage again from the same global route, cap 40: 7 violations after 40 iterations (103 min); ECO round with the port trim (5 delay buffers out, 2 in) at 282 violations after 20 iterations on one core, stopped; run again with flavour swaps kept in place: 5 violations after 40 iterations of its fifth attempt; the machine was replaced during the routing repair stage, which did not finish
      - -60.6 at global route
      - -419.8 at global route
      - +4.7 at global route
      - 0
-     - 7 after routing
+     - 7 after routing, 5 after the ECO round
      - not read
      - not read
    * - full pass 11
-     - ``dse_filter`` (second and third builds)
-     - global route run again by a stamp mistake; route (0 violations, 23 min), ECO round, swap, GDS, views and SIGNOFF PASS with the first build's figures; ECO round again with flavour swaps kept in place, running when this was written
+     - ``dse_filter`` (second to fourth builds)
+     - global route run again by a stamp mistake; route (0 violations, 23 min), ECO round, swap, GDS, views and SIGNOFF PASS with the first build's figures; third build, ECO round with flavour swaps kept in place: +2.8 final, SIGNOFF FAIL at -5.5 ps setup; fourth build, ECO round without the rule again: the second build's figures
      - +8.3 final
      - 0 final
      - +3.8 final
