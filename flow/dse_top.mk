@@ -109,6 +109,11 @@ export ECO_ROUTE_ITERATIONS := 40
 # detailed routing (4,378 violations after 12 iterations); the top's converged in full pass 7.
 export ECO_ROUNDS := 2
 
+# clock leaves split only above 70 ps at SS, about 52 ps at typical against sign-off's 60:
+# a twin placed at 55 ps in full pass 12's second round clocked four gate clones 58 ps later
+# after that round's hold repair, leaving -14.9 ps of hold on shift paths
+export ECO_CLOCK_SLEW_PS := 70
+
 # port-register clock trim in the first round, after its side step (flow/port_trim.tcl),
 # each clock on its own: full pass 9's top read 81.2 ps of port skew on clk at SS against
 # 47.2 ps, and full pass 11's top trial, within 36.0 ps of the mean on its routed wires, had

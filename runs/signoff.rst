@@ -541,3 +541,8 @@ Filter, full pass 11
 --------------------
 
 ``signoff run signoff/dse_filter.toml -j 4 --record`` ran twice on build/dse_filter in this pass: on its first build from synthesis, and on its second build from a repeated global route (runs/routing.rst, Full pass 11, continued). Both ended in SIGNOFF PASS in about 20 minutes with 27 checks passed (frozen, antenna, rebuilt, levels, goals, faults and record had nothing to judge or are no sign-off items) and wrote the same 14 figures to runs/signoff.csv as full pass 9, which the file already held: +2.0 ps setup and +3.5 ps hold, 26,420 cells after synthesis, cell area 3,765 um2, wire 229,831 um, 43.9 mW, 22,292 timed endpoints. ``scripts/scan_shift dse_filter`` passed on the first build's final netlist (six chains of 841 and 842 flops, 942 shift cycles), and ``scripts/reset_xcheck rtl`` passed. The filter's third build of the pass ran its ECO round again with the flavour rule of flow/eco.tcl (cells that repair only swaps to another threshold flavour keep their place and wires; 266 nets changed, 0 violations after 10 iterations), and its final stage read +2.8 ps setup and +4.5 ps hold, the swap stage having left -3.0 ps (72 cells swapped from -22.7 ps; its second pass found four paths within 10 ps and nothing to swap). A third sign-off run on that build ended in SIGNOFF FAIL with 26 checks passed and slack failed: setup -5.5 ps at SS from the input ``cfg_key_sel[0]`` into ``key_const[32]_reg`` (350 ps of input delay, three BUFx16f load buffers of 49 to 59 loads, a long wire into an AND2x4, every data cell SLVT), hold +4.2 ps; its figures went to runs/signoff.csv. The filter therefore runs its round without the rule (``ECO_KEEP_FLAVOUR = 0`` in flow/dse_filter.mk), as in the builds that signed off, and is being built and signed off once more.
+
+Filter, full pass 12
+--------------------
+
+The filter was built once more from synthesis on an empty build folder, with the ECO round run without the flavour rule (``ECO_KEEP_FLAVOUR = 0``). ``signoff run signoff/dse_filter.toml -j 4 --record`` on that build ended in SIGNOFF PASS with 27 checks passed and the 14 figures of full pass 9 (+2.0 ps setup, +3.5 ps hold, 26,420 cells after synthesis, cell area 3,765 um2, 43.9 mW, 22,292 timed endpoints). They replace in runs/signoff.csv the figures of the third build of full pass 11, which had failed at -5.5 ps. ``scripts/scan_shift dse_filter`` passed on the final netlist (six chains of 841 and 842 flops, 942 shift cycles).
