@@ -546,3 +546,28 @@ Filter, full pass 12
 --------------------
 
 The filter was built once more from synthesis on an empty build folder, with the ECO round run without the flavour rule (``ECO_KEEP_FLAVOUR = 0``). ``signoff run signoff/dse_filter.toml -j 4 --record`` on that build ended in SIGNOFF PASS with 27 checks passed and the 14 figures of full pass 9 (+2.0 ps setup, +3.5 ps hold, 26,420 cells after synthesis, cell area 3,765 um2, 43.9 mW, 22,292 timed endpoints). They replace in runs/signoff.csv the figures of the third build of full pass 11, which had failed at -5.5 ps. ``scripts/scan_shift dse_filter`` passed on the final netlist (six chains of 841 and 842 flops, 942 shift cycles).
+
+Lane, full pass 12
+------------------
+
+The lane's committed build was in its routing repair stage when this was written, so its ECO round's database was signed off on a copy without that stage (/var/cache/mikulov-dse/lane_norepair: the round's database taken as the repair stage's output, then the committed extraction, swap, final and stream-out scripts, and ``signoff run`` with the lane's configuration pointed at that folder, ``-j 4``, without ``--record``). It ended in SIGNOFF FAIL after 37 minutes with 22 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - open: setup -38.0 ps at SS from ``lnk_first`` into the enables of ``g_entry[6]``'s entry gate clones (4 of 20,922 endpoints); hold -2.9 ps at FF on two shift paths in the link FIFO
+   * - electrical
+     - open: 19 pins over 320 ps of slew at SS (372.4 ps), 19 at TT, 20 at FF (391.4 ps)
+   * - clocks
+     - open: port skew 70.5 ps at SS and 51.1 ps at TT on ``u_link_fifo.entries[164]_reg`` against 47.2 ps
+   * - routing, lvs
+     - fail: the round's M2 short between ``_015069_`` and ``net8981``
+   * - record
+     - fail: setup -38.0 ps against the -0.6 ps that runs/signoff.csv holds from full pass 9
+   * - drc, gatesim, mutants, coverage, bench, equiv, ir and the rest
+     - pass
+
+Against full pass 10's lane, port skew fell from 85.2 to 70.5 ps with the port trim in the round, while setup fell from -2.8 to -38.0 ps and the slew misses rose from 10 to 19 pins. The swap stage took setup from -53.3 to -38.4 ps with 92 swaps, and its slew passes found one driver to swap. runs/signoff.csv was not written by this run.

@@ -6,7 +6,7 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off; the filter signs off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (off), a threshold swap on the routed database, fill and stream-out (runs/routing.rst). Full pass 11 builds every level again from the committed files, since the machine that held the build folder was replaced. The filter gives full pass 9's figures again and ends in SIGNOFF PASS (27 checks, +2.0 ps setup, +3.5 ps hold; runs/signoff.rst); its ECO round now runs again with the flavour rule below. The lane's route stage ends at 7 violations; its ECO round, which now trims the port registers' clock branches, stood at 282 violations after 20 iterations on one core and was stopped, and runs again with flavour swaps kept in place (the kit's threshold flavours share footprint and pins), which halves the nets it reroutes. The lane's sign-off figures stand from full passes 9 and 10 (setup -2.8 ps on one clock gate clone enable, 10 pins up to 331.2 ps of slew at SS, port skew 85.2 ps against 47.2 ps; lvs and drc pass). The top has been built in full pass 11 only in trial folders against views written from the lane's global-route database: its markers, M6 shorts just inside the filter's edges, came from M7 tracks inside the edges that the global router's guides used, and with M7 closed to the global router within 1.2 um inside each partition's west and east edges (flow/edge_band.tcl) the trial routed to 0 violations, and to 0 again after its second ECO round, with -33.0 ps of setup left into lane 1's link and one pin over the slew limit. The port trim now takes each clock on its own and delays early registers too, and the top trims in its first round. The top's figures stand from full pass 7 and full pass 9's partial run; flat timing stands from full pass 7's top (-77.3 ps setup, -46.2 ps hold). RTL freeze is declared (doc/plan.rst); five RTL changes have been made since, each for a failing run or report. `make signoff` has not run end to end. The late change has not started.
+**Status: not signed off; the filter signs off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (on in the lane), a threshold swap on the routed database, fill and stream-out (runs/routing.rst). Full pass 12 built every level again from synthesis, since the machine that held the build folder was replaced once more. The filter gives full pass 9's figures again and ends in SIGNOFF PASS (27 checks, +2.0 ps setup, +3.5 ps hold; runs/signoff.rst). The lane routed to 0 violations and its ECO round, which now trims the port registers' clock branches and keeps threshold swaps in place, left one M2 short. A sign-off run on that round without the repair stage ended open on slack (-38.0 ps at SS into the link FIFO's entry gate clones from `lnk_first`, -2.9 ps hold at FF), electrical (19 pins up to 372 ps of slew at SS) and lvs (the short), so the round's repair, which estimates its changed nets on placement, gains almost nothing on the routed wires there. The top was built only in a trial folder against the partitions' global-route views. It routed with one marker at the filter's east edge, which the routing repair stage did not clear, and ended at -18.1 ps of setup on the register bus from `ctrl_clk` to `clk` and +2.6 ps of hold once its second round no longer split clock leaves below 70 ps. The top's sign-off figures stand from full pass 7 and full pass 9's partial run, and flat timing from full pass 7's top (-77.3 ps setup, -46.2 ps hold). RTL freeze is declared (doc/plan.rst), and five RTL changes have been made since, each for a failing run or report. `make signoff` has not run end to end, because a build from an empty folder takes longer than one session. The late change has not started.
 
 ## Targets and results
 
