@@ -406,5 +406,35 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 47 during routing
      - not read
      - not read
+   * - full pass 12
+     - ``dse_filter``
+     - from synthesis on an empty build folder (machine replaced): route (0 violations, 36 min), ECO round without the flavour rule, swap, GDS, views, SIGNOFF PASS with full pass 9's figures
+     - +8.3 final
+     - 0 final
+     - +3.8 final
+     - 0
+     - 0
+     - not read
+     - 65% final
+   * - full pass 12
+     - ``dse_lane``
+     - from synthesis: route to 0 violations (20th iteration, 145 min); ECO round with port trim and flavour rule, 1 short after 40 iterations (64 min); routing repair stage left it after its first round; signed off on a copy without that stage (SIGNOFF FAIL)
+     - -50.7 at global route, -56.0 extracted, -38.4 final (copy)
+     - -301.8 at global route, -529.8 extracted
+     - -17.3 at global route, -25.4 extracted
+     - 0
+     - 0 after routing, 1 after the ECO round
+     - not read
+     - 61% final (copy)
+   * - full pass 12
+     - ``dse_top`` (trial)
+     - against the partitions' global-route views: global route (25 min), route (44 min, 1 marker at the filter's east edge), two ECO rounds (1 marker each), repair stage (2 rounds, marker left); second round run again without clock splits below 70 ps
+     - +3.9 at global route, +31.9 final, -18.1 final (second version)
+     - 0 at global route
+     - +8.7 at global route, -14.9 final, +2.6 final (second version)
+     - 0
+     - 1
+     - not read
+     - not read
 
-Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the eleven full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
+Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the twelve full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
