@@ -13,7 +13,7 @@ export RTL_ROOT SDC_DIR CHECKS_FATAL
 
 ifndef LEVEL
 
-.PHONY: all ci signoff clean $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
+.PHONY: all ci signoff clean setup-check-test $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
 all: $(addsuffix -gds,$(LEVELS)) $(addsuffix -image,$(LEVELS)) $(addsuffix -abstract,$(PARTITIONS))
 
@@ -30,6 +30,10 @@ signoff:
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
+
+# the global-placement stage's check_setup parse, on a tiny design with and without an unconstrained output
+setup-check-test:
+	$(MAKE) LEVEL=dse_lane setup_check_test
 
 else
 
@@ -60,7 +64,7 @@ run = mkdir -p $(OUT)/logs $(OUT)/reports; start=$$(date +%s); \
   $(1) 2>&1 | tee $(OUT)/logs/$(2).log; \
   echo "$(2) $$(( $$(date +%s) - start )) s" >> $(OUT)/logs/times.txt
 
-.PHONY: FORCE $(STAGES)
+.PHONY: FORCE $(STAGES) setup_check_test
 FORCE:
 
 synth: $(OUT)/1_synth.v
@@ -81,6 +85,8 @@ final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 ir: $(OUT)/reports/ir.txt
 image: build/$(LEVEL)_place.png build/$(LEVEL)_final.png
+setup_check_test:
+	TEST_DIR=tests/setup_check $(OPENROAD) tests/setup_check/run.tcl
 check:
 	CHECK_DB=$${CHECK_DB:-$(OUT)/8_place.odb} $(OPENROAD) scripts/check_floorplan
 
@@ -116,7 +122,7 @@ $(OUT)/6_pdn.odb: $(OUT)/stamps/pdn
 	$(call run,$(OPENROAD) flow/pdn.tcl,pdn)
 
 $(OUT)/stamps/global: FORCE $(OUT)/6_pdn.odb
-	$(call stamp,global,flow/global.tcl flow/stitch.tcl $(OPEN_INPUTS) $(OUT)/6_pdn.odb $(SDC_FILE),$(OPEN_SETTINGS) $(PLACE_SETTINGS))
+	$(call stamp,global,flow/global.tcl flow/setup_check.tcl flow/stitch.tcl $(OPEN_INPUTS) $(OUT)/6_pdn.odb $(SDC_FILE),$(OPEN_SETTINGS) $(PLACE_SETTINGS))
 $(OUT)/7_global.odb: $(OUT)/stamps/global
 	$(call run,$(OPENROAD) flow/global.tcl,global)
 

@@ -79,12 +79,8 @@ detailed_placement
 
 # every endpoint constrained once the chains are in
 tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock}
-if {[regexp {([0-9]+) unconstrained endpoints} $setup_log -> count] && $count > 0} {
-  lappend failures "$count unconstrained endpoints"
-}
-if {[regexp {([0-9]+) unclocked register} $setup_log -> count] && $count > 0} {
-  lappend failures "$count unclocked registers"
-}
+source $::env(FLOW_DIR)/setup_check.tcl
+lappend failures {*}[setup_check_failures $setup_log]
 
 set report [open $out/reports/global_checks.txt w]
 foreach failure $failures {
