@@ -7,7 +7,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import dse_model as model  # noqa: E402
 import lz4  # noqa: E402
-from dse_model import Block, Config, KeyField, Page, Term  # noqa: E402
+from dse_model import BEAT_BYTES, Block, Config, KeyField, Page, Term  # noqa: E402
 from dse_model import OP_EQ, OP_GE, OP_GT, OP_LE, OP_LT, OP_NE  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -156,21 +156,66 @@ def workload(rng):
     return [phase]
 
 
+def bound_block(rng, units, target_beats):
+    """A block of `units` sequences of 32 decoded bytes, the last of 32 literals, whose compressed
+    bytes fill exactly `target_beats` beats: the literal counts of the others (15 to 28, the rest
+    of each 32 a match) are moved one at a time until the block ends in its last beat."""
+    counts = [22] * (units - 1)
+
+    def build():
+        sequences = []
+        for step, literal_count in enumerate(counts):
+            destination = 32 * step + literal_count
+            sequences.append(lz4.Sequence(literals[step][:literal_count], offsets[step] % min(destination, 64) + 1,
+                                          32 - literal_count))
+        sequences.append(lz4.Sequence(literals[-1]))
+        return sequences
+
+    literals = [random_bytes(rng, 32) for _ in range(units)]
+    offsets = [rng.randrange(1 << 16) for _ in range(units)]
+    for _ in range(1000):
+        size = len(lz4.encode_sequences(build()))
+        if BEAT_BYTES * (target_beats - 1) < size <= BEAT_BYTES * target_beats:
+            return Block(sequences=build())
+        step = rng.randrange(units - 1)
+        if size > BEAT_BYTES * target_beats and counts[step] > 15:
+            counts[step] -= 1
+        elif size <= BEAT_BYTES * (target_beats - 1) and counts[step] < 28:
+            counts[step] += 1
+    raise AssertionError(f"no block of {units} sequences fills {target_beats} beats")
+
+
+def bound_page(rng, sequence, blocks, page_beats):
+    """A page of 8,192 decoded bytes in `blocks` blocks that takes exactly `page_beats` beats."""
+    units = [model.PAGE_BYTES // 32 // blocks + (1 if number < (model.PAGE_BYTES // 32) % blocks else 0)
+             for number in range(blocks)]
+    data_beats = page_beats - 1 - blocks
+    beats = [data_beats // blocks + (1 if number < data_beats % blocks else 0) for number in range(blocks)]
+    rng.shuffle(beats)
+    page = Page(sequence, [bound_block(rng, count, target) for count, target in zip(units, beats)])
+    assert page.full_beats == page_beats, (page.full_beats, page_beats)
+    return page
+
+
+def skip_old_index16(rng):
+    """Draws from the shared generator what the 8-page index16 phase drew before it moved to a
+    generator of its own, so that the cases after it keep their data."""
+    for _ in range(8 * 16):
+        for step in range(15):
+            literal_count = 24 if _ % 16 < 14 else 22
+            random_bytes(rng, literal_count)
+            rng.randrange(1, min(32 * step + literal_count, 64) + 1)
+        random_bytes(rng, 32)
+    return []
+
+
 def index16(rng):
+    """48 pages at the input bound, dealt round-robin: 255 and 256 beats with 16 blocks, 256 beats with 11."""
     phase = Phase("index16", Config())
-    for index in range(8):
-        blocks = []
-        for number in range(16):
-            # 15 sequences of 32 decoded bytes, then 32 literals: 14 or 15 beats a block
-            sequences = []
-            literal_count = 24 if number < 14 else 22
-            for step in range(15):
-                destination = 32 * step + literal_count
-                literals = random_bytes(rng, literal_count)
-                sequences.append(lz4.Sequence(literals, rng.randrange(1, min(destination, 64) + 1), 32 - literal_count))
-            sequences.append(lz4.Sequence(random_bytes(rng, 32)))
-            blocks.append(Block(sequences=sequences))
-        phase.add(index % model.NUM_LANES, Page(0x200 + index, blocks))
+    kinds = [(16, 255), (16, 256), (11, 256)]
+    for index in range(48):
+        blocks, page_beats = kinds[(index // model.NUM_LANES) % len(kinds)]
+        phase.add(index % model.NUM_LANES, bound_page(rng, 0x200 + index, blocks, page_beats))
     check_bound(phase)
     return [phase]
 
@@ -666,6 +711,71 @@ def other_phases(rng):
     return out
 
 
+def literal_block(literals, match_len, tail, offset=9, rng=None):
+    """A block of one literal run, a match and a literal tail."""
+    return Block(sequences=[lz4.Sequence(random_bytes(rng, literals), offset, match_len),
+                            lz4.Sequence(random_bytes(rng, tail))])
+
+
+def overrun_phases(rng):
+    """Lane 0 alone with its output held: a page that fills its data buffers, a page cut inside
+    its index (or inside a dropped block after a kept one), then a page offered as soon as
+    in_ready allows, whose data must wait for room."""
+    out = []
+    phase = Phase("overrun", Config())
+    phase.add(0, Page(0xA00, [literal_block(952, 8, 32, rng=rng)]))
+    cut_page = Page(0xA01, [literal_block(40, 8, 32, rng=rng) for _ in range(12)], cut=3)
+    phase.add(0, cut_page)
+    phase.add(0, Page(0xA02, [literal_block(200, 8, 48, rng=rng)]))
+    out.append(phase)
+
+    # key term 0 is key == 0, and the table passes exactly the rows where it holds
+    key_term = 0
+    config = Config(terms=drop_terms(True, OP_EQ, key_term), key_term=key_term, key_enable=True,
+                    table=[(index >> key_term) & 1 for index in range(model.TABLE_ENTRIES)])
+    phase = Phase("overrun_drop", config)
+
+    def key_block(rows, key):
+        """Rows of random bytes, which LZ4 keeps as literals, with the key field set."""
+        data = bytearray(random_bytes(rng, 32 * rows))
+        for row in range(rows):
+            data[32 * row + KEY.offset:32 * row + KEY.offset + KEY.width] = (key & 0xFFFFFFFF).to_bytes(4, "little")
+        return Block(bytes(data))
+
+    phase.add(0, Page(0xA10, [key_block(28, 0)], key=KEY))
+    dropped = Page(0xA11, [key_block(2, 0), key_block(24, 7), key_block(4, 0)], key=KEY)
+    assert dropped.blocks[1].key_min == 7
+    kept_beats = model.ceil_div(dropped.blocks[0].clen, BEAT_BYTES)
+    dropped.cut = 1 + len(dropped.blocks) + kept_beats + 2
+    phase.add(0, dropped)
+    phase.add(0, Page(0xA12, [key_block(8, 0)], key=KEY))
+    out.append(phase)
+    return out
+
+
+def bubble_phases(rng):
+    """One lane at full speed: a page of long literal runs ending in a short block, then a page
+    that opens with a run of 6,600 literals. The lane must emit a word in every cycle."""
+    phase = Phase("bubbles", Config())
+    for number, last in enumerate((160, 512, 2048)):
+        rows = (model.PAGE_BYTES - last) // 32
+        count = model.ceil_div(32 * rows, 2684)
+        blocks = []
+        for index in range(count):
+            size = 32 * (rows // count + (1 if index < rows % count else 0))
+            blocks.append(literal_block(size - 64, 4, 60, offset=16, rng=rng))
+        blocks.append(literal_block(last - 12, 4, 8, offset=16, rng=rng))
+        phase.add(0, Page(0xB00 + 2 * number, blocks))
+        opening = [lz4.Sequence(random_bytes(rng, 6600), 9, 20)]
+        opening += [lz4.Sequence(random_bytes(rng, 24), 9, 8) for _ in range(40)]
+        opening.append(lz4.Sequence(random_bytes(rng, model.PAGE_BYTES - 6620 - 40 * 32)))
+        phase.add(0, Page(0xB01 + 2 * number, [Block(sequences=opening)]))
+    for page in phase.pages:
+        for block in page.blocks:
+            assert all(sequence.decoded_len() >= 8 for sequence in block.sequences)
+    return [phase]
+
+
 def random_phases(rng):
     """Mixed pages under random row lengths, terms, tables and key drops."""
     out = []
@@ -707,10 +817,11 @@ def main():
     model.self_check()
     rng = random.Random(2026)
     CASES.mkdir(parents=True, exist_ok=True)
-    phases = workload(rng) + index16(rng) + offsets(rng) + rows_phases(rng) + drop_phases(rng)
+    phases = workload(rng) + skip_old_index16(rng) + index16(random.Random(16)) + offsets(rng) + rows_phases(rng) + drop_phases(rng)
     phases += malformed_phases(rng) + other_phases(rng) + random_phases(rng)
     phases += [lengths_phase(random.Random(7)), blocks_phase(random.Random(8))]
     phases += fields_phases(random.Random(9))
+    phases += overrun_phases(random.Random(21)) + bubble_phases(random.Random(22))
     for phase in phases:
         print(phase.summary(phase.write()))
     for old in CASES.glob("*.hex"):

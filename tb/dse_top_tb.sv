@@ -6,8 +6,8 @@ module dse_top_tb;
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
   localparam logic [1:0] RESP_DECERR = 2'd3;
-  localparam int IN_DEPTH = 8192;
-  localparam int OUT_DEPTH = 32768;
+  localparam int IN_DEPTH = 16384;
+  localparam int OUT_DEPTH = 65536;
   localparam int CFG_DEPTH = 256;
   localparam int STALL_LIMIT = 5000;
   localparam longint WATCHDOG_CYCLES = 600000;
@@ -235,6 +235,12 @@ module dse_top_tb;
   longint expected_dropped;
   longint expected_rows;
 
+  // words on slot 0 from its first to its last, for a lane that must emit in every cycle
+  bit gap_on = 1'b0;
+  longint gap_words;
+  longint gap_first;
+  longint gap_last;
+
   bit measure_on = 1'b0;
   bit measure_started;
   bit measure_ended;
@@ -335,6 +341,13 @@ module dse_top_tb;
           expected_rows += status_entry[16:8];
         end
       end
+    end
+    if (gap_on && out_valid && out_ready && out_slot_valid[0]) begin
+      if (gap_words == 0) begin
+        gap_first = cycle;
+      end
+      gap_last = cycle;
+      gap_words++;
     end
     if (measure_on) begin
       if (!measure_started && words_seen[0] > 0 && words_seen[1] > 0 && words_seen[2] > 0 && words_seen[3] > 0) begin
@@ -834,7 +847,38 @@ module dse_top_tb;
       $display("span of four busy lanes: cycles %0d to %0d, %0d slot words", measure_start_cycle, measure_end_cycle,
                measure_end_count - measure_start_count);
       $display("FIGURE %s %0.3f", figure, figure_value);
+      // the requirements' sustained rate: every lane emits a word in every cycle of the span
+      if (measure_end_count - measure_start_count < 4 * (measure_end_cycle - measure_start_cycle + 1)) begin
+        fail($sformatf("case %s: %0.3f bytes a cycle, below 32 (%0d slot words in %0d cycles)", name, figure_value,
+                       measure_end_count - measure_start_count, measure_end_cycle - measure_start_cycle + 1));
+      end
     end
+  endtask
+
+  // lane 0 alone at full speed: every cycle from its first word to its last carries a word
+  task automatic run_gapless(input string name);
+    longint idle;
+    gap_on = 1'b1;
+    gap_words = 0;
+    run_phase(name);
+    gap_on = 1'b0;
+    idle = gap_last - gap_first + 1 - gap_words;
+    $display("case %s: %0d row words on lane 0 in cycles %0d to %0d, %0d cycles without a word", name, gap_words,
+             gap_first, gap_last, idle);
+    if (gap_words == 0 || idle != 0) begin
+      fail($sformatf("case %s: %0d cycles without a word on lane 0 while it had input", name, idle));
+    end
+  endtask
+
+  // the output held while pages that fill the data buffers, a cut page and the next page arrive
+  task automatic run_held(input string name);
+    ready_mode = 4;
+    start_phase(name);
+    repeat (1000) @(negedge clk);
+    ready_mode = 0;
+    wait_phase(name);
+    check_counters(name);
+    $display("case %s done: %0d row words, %0d statuses so far", name, words_received, expected_pages_out);
   endtask
 
   task automatic test_registers();
@@ -1252,7 +1296,10 @@ module dse_top_tb;
     power_on();
     case (test)
       "workload": run_workload("workload", "decoded_bytes_per_cycle");
-      "index16": run_workload("index16", "index16_bytes_per_cycle");
+      "index16": begin
+        run_workload("index16", "index16_bytes_per_cycle");
+        run_gapless("bubbles");
+      end
       "offsets": begin
         run_phase("offsets");
         run_phase("lengths");
@@ -1314,6 +1361,8 @@ module dse_top_tb;
         check_counters("stall");
         ready_mode = 1;
         run_phase("short");
+        run_held("overrun");
+        run_held("overrun_drop");
         ready_mode = 0;
       end
       "random": begin

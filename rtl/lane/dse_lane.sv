@@ -166,7 +166,7 @@ module dse_lane
 
   dse_lane_fifo #(
     .WIDTH(CMD_W),
-    .DEPTH(2)
+    .DEPTH(4)
   ) u_cmd_fifo (
     .clk(clk),
     .rst_n(rst_n),

@@ -172,7 +172,12 @@ module dse_top
   logic [14:0]       end_header [4];
   logic [3:0]        page_start;
   logic [3:0]        block_dropped;
-  logic [1:0]        data_free [4];
+  // each lane's data buffer at the top, in beats: with the lane's link FIFO it covers a
+  // 16-block page's header and index and the latency to the lane's output
+  localparam int LINK_BEATS = 4;
+  localparam int FREE_W = $clog2(LINK_BEATS + 1);
+
+  logic [FREE_W-1:0] data_free [4];
   logic [2:0]        end_held [4];
   logic [2:0]        end_free [4];
 
@@ -203,7 +208,9 @@ module dse_top
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     assign end_free[lane] = 3'd4 - end_held[lane] - 3'(close_valid[lane]);
 
-    dse_top_context u_context (
+    dse_top_context #(
+      .FREE_W(FREE_W)
+    ) u_context (
       .clk(clk),
       .rst_n(core_rst_n),
       .scan_en(scan_en),
@@ -247,7 +254,10 @@ module dse_top
       .block_dropped(block_dropped[lane])
     );
 
-    dse_top_link u_link (
+    dse_top_link #(
+      .ENTRIES(LINK_BEATS),
+      .BEAT_W(FREE_W)
+    ) u_link (
       .clk(clk),
       .rst_n(core_rst_n),
       .scan_en(scan_en),

@@ -1,6 +1,8 @@
 module dse_top_context
   import dse_pkg::*;
-(
+#(
+  parameter int FREE_W = 2
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -24,7 +26,7 @@ module dse_top_context
   input  logic              blk_bad,
   input  logic              blk_drop,
 
-  input  logic [1:0]        data_free,
+  input  logic [FREE_W-1:0] data_free,
   input  logic [2:0]        end_free,
   output logic              ready,
 
@@ -301,29 +303,44 @@ module dse_top_context
     end
   end
 
-  // every beat not yet seen here may need a buffer entry or an end slot, except
-  // the beats that the phase guarantees to be header, index or discarded beats
-  logic [1:0] in_flight;
-  logic [2:0] end_need;
-  logic [4:0] index_left;
-  logic [2:0] sure_free;
-  logic       data_ok;
-  logic       end_ok;
+  // every beat not yet seen here may need a buffer entry or an end slot, except the beats
+  // that are sure to be header, index or discarded beats. A page can end at any beat, and
+  // the two beats after its last are the next page's header and its first index beat (or
+  // discarded beats, or another header), so a count that rests on the current page going
+  // on stops three beats after the first beat that may be its last: the current beat when
+  // it is here and not the last, else the next one.
+  logic [1:0]        in_flight;
+  logic [2:0]        end_need;
+  logic [4:0]        index_left;
+  logic [9:0]        page_left;
+  logic [2:0]        page_cap;
+  logic [2:0]        sure_free;
+  logic              data_ok;
+  logic              end_ok;
 
   assign in_flight = 2'(early_valid) + 2'(beat_valid) + 2'(ready);
   assign end_need = 3'(early_valid & early_last) + 3'(beat_valid & beat_last) + 3'(ready) + 3'd1;
   assign index_left = {1'b0, count_m1} - {1'b0, index_seen} + 5'd1;
+  assign page_left = (phase == PHASE_INDEX) ? {5'd0, index_left} : block_left;
+  assign page_cap = (beat_valid & ~beat_last) ? 3'd4 : 3'd3;
 
   always_comb begin
     case (phase)
       PHASE_IDLE: sure_free = 3'd2;
       PHASE_DISCARD: sure_free = 3'd3;
-      PHASE_INDEX: sure_free = (|index_left[4:2]) ? 3'd4 : index_left[2:0];
-      default: sure_free = (block_valid & block_drop) ? ((|block_left[9:2]) ? 3'd4 : block_left[2:0]) : 3'd0;
+      default: begin
+        if ((phase == PHASE_DATA) & ~(block_valid & block_drop)) begin
+          sure_free = 3'd0;
+        end else if (page_left >= 10'(page_cap)) begin
+          sure_free = page_cap;
+        end else begin
+          sure_free = page_left[2:0];
+        end
+      end
     endcase
   end
 
-  assign data_ok = 4'(in_flight) + 4'd1 <= 4'(sure_free) + 4'(data_free);
+  assign data_ok = 5'(in_flight) + 5'd1 <= 5'(sure_free) + 5'(data_free);
   assign end_ok = end_need <= end_free;
 
   // while disabled only an open page goes on, one beat at a time so that none lands in IDLE

@@ -1,6 +1,9 @@
 module dse_top_link
   import dse_pkg::*;
-(
+#(
+  parameter int ENTRIES = 4,
+  parameter int BEAT_W = $clog2(ENTRIES + 1)
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -15,7 +18,7 @@ module dse_top_link
   input  logic              end_write,
   input  logic [DESC_W-1:0] end_desc,
 
-  output logic [1:0]        data_free,
+  output logic [BEAT_W-1:0] data_free,
   output logic [2:0]        end_held,
 
   output logic              lnk_valid,
@@ -29,26 +32,29 @@ module dse_top_link
   output logic [DESC_W-1:0] lnk_desc
 );
 
-  // two-beat data buffer
-  logic [255:0] entry_data [2];
-  logic         entry_first [2];
-  logic         entry_last [2];
-  logic [5:0]   entry_bytes [2];
-  logic [13:0]  entry_dec_len [2];
-  logic         write_slot;
-  logic         read_slot;
-  logic [1:0]   held;
-  logic         half;
+  // data buffer of ENTRIES beats (a power of two), pointers wrapping
+  localparam int SLOT_W = $clog2(ENTRIES);
+  localparam int COUNT_W = SLOT_W + 1;
+
+  logic [255:0]       entry_data [ENTRIES];
+  logic               entry_first [ENTRIES];
+  logic               entry_last [ENTRIES];
+  logic [5:0]         entry_bytes [ENTRIES];
+  logic [13:0]        entry_dec_len [ENTRIES];
+  logic [SLOT_W-1:0]  write_slot;
+  logic [SLOT_W-1:0]  read_slot;
+  logic [BEAT_W-1:0]  held;
+  logic               half;
 
   // end words wait in their own queue, each tagged with the count of data entries
   // written before it, so that it leaves after them and ahead of later ones
   logic [DESC_W-1:0] end_queue [4];
-  logic [1:0]        end_tag [4];
+  logic [COUNT_W-1:0] end_tag [4];
   logic [1:0]        end_write_slot;
   logic [1:0]        end_read_slot;
   logic [2:0]        end_count;
-  logic [1:0]        written;
-  logic [1:0]        sent;
+  logic [COUNT_W-1:0] written;
+  logic [COUNT_W-1:0] sent;
 
   logic       end_go;
   logic       data_go;
@@ -65,11 +71,11 @@ module dse_top_link
   assign pop = lnk_ready & data_go & word_final;
   assign end_pop = lnk_ready & end_go;
 
-  assign data_free = 2'd2 - held;
+  assign data_free = BEAT_W'(ENTRIES) - held;
   assign end_held = end_count;
 
   // each entry has its own clock gate, written only when it takes a beat or an end word
-  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
+  for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_entry
     logic         entry_clk;
     logic [255:0] data_q;
     logic         first_q;
@@ -79,7 +85,7 @@ module dse_top_link
 
     dse_clock_gate u_gate (
       .clk(clk),
-      .enable(data_write & (write_slot == 1'(slot))),
+      .enable(data_write & (write_slot == SLOT_W'(slot))),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -102,7 +108,7 @@ module dse_top_link
   for (genvar slot = 0; slot < 4; slot++) begin : g_end
     logic              end_clk;
     logic [DESC_W-1:0] desc_q;
-    logic [1:0]        tag_q;
+    logic [COUNT_W-1:0] tag_q;
 
     dse_clock_gate u_gate (
       .clk(clk),
@@ -123,33 +129,33 @@ module dse_top_link
   // queue state after this cycle
   logic [2:0] end_count_next;
   logic [1:0] end_read_next;
-  logic [1:0] sent_next;
-  logic [1:0] head_tag_next;
+  logic [COUNT_W-1:0] sent_next;
+  logic [COUNT_W-1:0] head_tag_next;
 
   assign end_count_next = end_count + 3'(end_write) - 3'(end_pop);
   assign end_read_next = end_read_slot + 2'(end_pop);
-  assign sent_next = sent + 2'(pop);
+  assign sent_next = sent + COUNT_W'(pop);
   assign head_tag_next = (end_write & (end_write_slot == end_read_next)) ? written : end_tag[end_read_next];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
-      held <= 2'd0;
+      write_slot <= '0;
+      read_slot <= '0;
+      held <= '0;
       half <= 1'b0;
-      written <= 2'd0;
-      sent <= 2'd0;
+      written <= '0;
+      sent <= '0;
       end_write_slot <= 2'd0;
       end_read_slot <= 2'd0;
       end_count <= 3'd0;
     end else begin
       if (data_write) begin
-        write_slot <= ~write_slot;
-        written <= written + 2'd1;
+        write_slot <= write_slot + SLOT_W'(1);
+        written <= written + COUNT_W'(1);
       end
-      read_slot <= read_slot ^ pop;
+      read_slot <= read_slot + SLOT_W'(pop);
       sent <= sent_next;
-      held <= held + 2'(data_write) - 2'(pop);
+      held <= held + BEAT_W'(data_write) - BEAT_W'(pop);
       if (lnk_ready & data_go) begin
         half <= ~word_final;
       end
@@ -182,29 +188,41 @@ module dse_top_link
   localparam int SELECT_COPIES = 8;
   localparam int SLICE = 128 / SELECT_COPIES;
 
-  logic [1:0] select_slot;
-  logic       select_half;
-  logic [3:0] select_next;
+  logic [ENTRIES-1:0]   select_slot;
+  logic                 select_half;
+  logic [2*ENTRIES-1:0] select_next;
+  logic [SLOT_W-1:0]    read_slot_next;
 
-  assign select_slot = end_go_next ? 2'd0 : {read_slot ^ pop, ~(read_slot ^ pop)};
+  assign read_slot_next = read_slot + SLOT_W'(pop);
   assign select_half = (lnk_ready & data_go) ? ~word_final : half;
-  assign select_next = {select_slot[1] & select_half, select_slot[1] & ~select_half, select_slot[0] & select_half, select_slot[0] & ~select_half};
+
+  always_comb begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      select_slot[slot] = ~end_go_next & (read_slot_next == SLOT_W'(slot));
+      select_next[2 * slot] = select_slot[slot] & ~select_half;
+      select_next[2 * slot + 1] = select_slot[slot] & select_half;
+    end
+  end
 
   for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_select
-    logic [3:0] word_select;
+    logic [2*ENTRIES-1:0] word_select;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        word_select <= 4'd0;
+        word_select <= '0;
       end else begin
         word_select <= select_next;
       end
     end
 
-    assign lnk_data[copy*SLICE +: SLICE] = ({SLICE{word_select[0]}} & entry_data[0][copy*SLICE +: SLICE])
-                                         | ({SLICE{word_select[1]}} & entry_data[0][128 + copy*SLICE +: SLICE])
-                                         | ({SLICE{word_select[2]}} & entry_data[1][copy*SLICE +: SLICE])
-                                         | ({SLICE{word_select[3]}} & entry_data[1][128 + copy*SLICE +: SLICE]);
+    always_comb begin
+      lnk_data[copy*SLICE +: SLICE] = '0;
+      for (int slot = 0; slot < ENTRIES; slot++) begin
+        lnk_data[copy*SLICE +: SLICE] = lnk_data[copy*SLICE +: SLICE]
+                                      | ({SLICE{word_select[2 * slot]}} & entry_data[slot][copy*SLICE +: SLICE])
+                                      | ({SLICE{word_select[2 * slot + 1]}} & entry_data[slot][128 + copy*SLICE +: SLICE]);
+      end
+    end
   end
 
   assign lnk_valid = end_go | data_go;
@@ -227,7 +245,7 @@ module dse_top_link
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) data_write |-> ((held != 2'd2) | pop));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) data_write |-> ((held != BEAT_W'(ENTRIES)) | pop));
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) end_write |-> ((end_count != 3'd4) | end_pop));
 
 endmodule
