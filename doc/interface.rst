@@ -199,7 +199,7 @@ Slot n carries only lane n's rows, in page order and in row order within a page.
 AXI4-Lite behaviour
 -------------------
 
-The slave takes one access at a time. It accepts a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1, with ``s_axi_awready`` and ``s_axi_wready`` high together in one cycle, so AW and W may arrive in either order. An address or data arriving alone waits. It accepts a read when ``s_axi_arvalid`` is 1 and no write is offered with both AW and W, so a write and a read offered together are served write first. No access is accepted until the previous one's response has been taken. Every access is answered within four ``ctrl_clk`` cycles of its acceptance, unless a reset intervenes. ``s_axi_bvalid`` or ``s_axi_rvalid`` then holds, with its response and data, until the master takes it.
+The slave takes one access at a time. At a ``ctrl_clk`` edge at which it is idle the slave picks the write if AW and W are both offered, otherwise the read, and accepts it at the next ``ctrl_clk`` edge. A write is accepted with ``s_axi_awready`` and ``s_axi_wready`` high together in one cycle, so AW and W may arrive in either order, and an address or data arriving alone waits. No access is accepted until the previous one's response has been taken. Every access is answered within four ``ctrl_clk`` cycles of its acceptance, unless a reset intervenes. ``s_axi_bvalid`` or ``s_axi_rvalid`` then holds, with its response and data, until the master takes it.
 
 Address bits [1:0] are ignored. Each accepted access becomes one request of exactly one ``clk`` cycle on the register bus, and a write changes its register at the end of that cycle. A read returns the register's value in the request's cycle. ``s_axi_wstrb`` is used only to reject partial writes.
 
@@ -311,7 +311,7 @@ Requests that meet
    * - an AXI write and an AXI read to one register
      - the slave serves them one at a time, so the read returns the value before or after the write by the order in which they were accepted
    * - a write and a read pending together
-     - the write is accepted first, and the read after the write's response has been taken
+     - the access that the slave picked at the last ``ctrl_clk`` edge at which it was idle is accepted first, and the other after the first one's response has been taken
    * - a write address offered without its data, and a read
      - the read is served, and the write waits for its data
    * - a write of 1 to an IRQ_STATUS bit in the cycle in which a status sets it

@@ -228,7 +228,7 @@ A page's status leaves after the page's last row on that lane has left, in the s
 Control
 -------
 
-The AXI4-Lite slave runs on ``ctrl_clk`` and takes one access at a time. When a write (AW and W both present) and a read are pending together, the write goes first. Each access becomes a request on the register bus of exactly one ``clk`` cycle, and read data are sampled on the next ``ctrl_clk`` edge. The top holds the control, status, row length, key select, interrupt and counter registers, all in the ``clk`` domain. The filter holds the term and table registers and decodes 0x100 to 0x2FF from the register bus.
+The AXI4-Lite slave runs on ``ctrl_clk`` and takes one access at a time. At a ``ctrl_clk`` edge at which it is idle the slave picks the write if AW and W are both present, otherwise the read, and accepts it at the next ``ctrl_clk`` edge. Each access becomes a request on the register bus of exactly one ``clk`` cycle, and read data are sampled on the next ``ctrl_clk`` edge. The top holds the control, status, row length, key select, interrupt and counter registers, all in the ``clk`` domain. The filter holds the term and table registers and decodes 0x100 to 0x2FF from the register bus.
 
 The row length, key select, term and table registers accept writes only while the engine is disabled and drained, and answer SLVERR otherwise without a change. No point in a running job is safe for such a change with four pages in flight, because the header unit may already have dropped blocks under the old key term. The engine is busy while any context holds an open page, or any beat or word is in the top's buffers, a lane, the filter or the output stage. It is drained when CTRL.enable is 0 and it is not busy. A context in the discard phase does not count as busy.
 
