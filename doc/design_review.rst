@@ -15,7 +15,7 @@ The architecture plan was reviewed before design work by working concrete cases 
    * - R1
      - A lane ends a page while the others are mid-page. The next page's header and 16 index beats come before its data, a two-beat buffer runs dry for at least 8 cycles and the rate falls to about 31.75 bytes a cycle.
      - high
-     - Header and index beats are accepted whatever the data buffers hold, each lane has more data buffering, and the router serves ready lanes round-robin.
+     - Header, index and discarded beats need no data-buffer room, each lane has more data buffering, and the router serves ready lanes round-robin.
      - ``test=workload``
    * - R2
      - Sixteen blocks of sequences with 15 literals and a 4-byte match barely compress. Four pages need about 1,092 beats in 1,024 cycles, so the rate is at most 30 although every sequence has 8 bytes.

@@ -91,7 +91,7 @@ A beat transfers at a ``clk`` edge at which ``in_valid`` and ``in_ready[in_lane]
 
 The router deals the pages of a job round-robin, page n to lane n mod 4, and sends each page whole and in order on its lane with ``in_last`` on its last beat. Pages of different lanes are interleaved beat by beat. Among the lanes that are ready and for which it has a beat, the router must serve them round-robin, because the depth of the engine's data buffers rests on that order. The engine decodes pages correctly whatever the order, but its throughput holds only under round-robin service and within the input bound. Full rate, 32 decoded bytes per cycle, is promised only for pages of at most 256 beats, header, index and padding included, whose LZ4 sequences each decode to at least 8 bytes.
 
-``in_ready[n]`` is 1 when lane n will accept the next beat. A lane that is between pages accepts a beat only while CTRL.enable is 1. During a page's header and index, and while a lane discards beats up to ``in_last``, it accepts every beat. During a page's blocks it accepts a beat when its data buffer has room. A beat that transfers is never lost, except around a core reset.
+``in_ready[n]`` is 1 when lane n will accept the next beat. A lane that is between pages accepts a beat only while CTRL.enable is 1. A beat that the header and index already decoded show to be a header, index or discarded beat needs no data-buffer room, and every other beat in flight does, so with a full buffer a lane can hold off the next header and index beats for a few cycles. A lane also holds ``in_ready`` low while its four page-end slots cannot take every page end that may still arrive. A beat that transfers is never lost, except around a core reset.
 
 Page format
 -----------

@@ -102,7 +102,7 @@ A lane emits 8 decoded bytes per cycle, so an 8 KB page takes it 1,024 cycles an
 Header unit
 -----------
 
-The header unit in the top keeps one context for each lane, so four pages can be open at once. A context in the idle phase opens a page only on a beat whose bytes 0 to 3 hold ``PAGE_MAGIC`` (0x4C5A3450) and whose block count is 1 to 16. Any other beat is discarded, and so is every later beat of that lane up to and including the next ``in_last`` (the discard phase). A discarded beat that carries ``in_last`` itself leaves the context idle. ``in_last`` always closes a context. This brings a lane back into frame after a core reset in mid-page or after a corrupt header. Header and index beats go to the context alone and are accepted whatever the data buffers hold.
+The header unit in the top keeps one context for each lane, so four pages can be open at once. A context in the idle phase opens a page only on a beat whose bytes 0 to 3 hold ``PAGE_MAGIC`` (0x4C5A3450) and whose block count is 1 to 16. Any other beat is discarded, and so is every later beat of that lane up to and including the next ``in_last`` (the discard phase). A discarded beat that carries ``in_last`` itself leaves the context idle. ``in_last`` always closes a context. This brings a lane back into frame after a core reset in mid-page or after a corrupt header. Header and index beats go to the context alone and need no data-buffer room.
 
 Block drop
 ~~~~~~~~~~
@@ -151,7 +151,7 @@ The descriptor is ``DESC_W`` = 21 bits wide. Bits [14:0] hold header sequence bi
 Dispatch and buffering
 ----------------------
 
-``in_ready[n]`` is registered and depends on lane n's context alone. It is high when that context will accept the next beat. In the index and discard phases, and in the idle phase while CTRL.enable is 1, that is always. In the data phase it is high when the lane's data buffer has room for one more beat, counting the beats already in the input pipeline. While CTRL.enable is 0 an idle context accepts nothing, and pages already open run to completion.
+``in_ready[n]`` is registered and depends on lane n's context alone. It is high when the lane's data buffer has room for the next beat and for every beat in the input pipeline that may carry data, and the lane's four page-end slots can take every page end that may still arrive. A beat that the header and index already decoded show to be a header, index or discarded beat needs no data-buffer room. Such beats are the next two in the idle phase and the next three in the discard phase. In the index phase and inside a dropped block they are the beats left of the index or the block, but no more than the first beat that may be the page's last and the two after it, because ``in_last`` can end a page at any beat and the two beats after it may be the next page's header and first index beat. With a full data buffer a lane therefore holds off the next page's header and index beats for a few cycles. While CTRL.enable is 0 an idle context accepts nothing, and pages already open run to completion.
 
 Each lane has a data buffer of two beats at the top, which feeds the lane's link at one 16-byte word per cycle, and the lane's own link FIFO of 32 words (16 beats). Together they hold 18 beats of data for each lane. The depth follows from the page change near the input bound, derived in Sizes and margins. The router must serve the ready lanes round-robin, because that derivation rests on it.
 
