@@ -342,7 +342,7 @@ Requests that meet
 Ports during reset
 ------------------
 
-Let A be the first ``clk`` edge at which ``rst_n`` is sampled low and R the first edge at which it is sampled high again. A+k is the k-th ``clk`` edge after A, and a port is said to be 0 at an edge when it is sampled 0 there. The synchronized core reset falls after edge A+1 and rises after edge R+1, and every core register takes its reset value at edges A+2 to R+1. The control side sees the core reset at every ``ctrl_clk`` edge that falls from A+2 to R+1. Let S be the first and T the last of these ``ctrl_clk`` edges.
+Let A be the first ``clk`` edge at which ``rst_n`` is sampled low and R the first edge at which it is sampled high again. A+k is the k-th ``clk`` edge after A, and a port is said to be 0 at an edge when it is sampled 0 there. The synchronized core reset falls after edge A+1 and rises after edge R+1. The core registers reset from two register stages after the synchronizer, and the partitions from copies with the same timing, so every core register takes its reset value at edges A+4 to R+3. The control side sees the core reset at every ``ctrl_clk`` edge that falls from A+2 to R+1. Let S be the first and T the last of these ``ctrl_clk`` edges.
 
 .. list-table::
    :header-rows: 1
@@ -355,9 +355,9 @@ Let A be the first ``clk`` edge at which ``rst_n`` is sampled low and R the firs
    * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
      - 0 at every ``ctrl_clk`` edge after S up to and including the first edge after T
    * - ``s_axi_bvalid``, ``s_axi_rvalid``
-     - an access accepted at S or before whose response is not yet offered at S is answered with SLVERR (read data 0) without waiting for the release
+     - an access accepted at S or before whose response is not yet offered at the first ``ctrl_clk`` edge after S is answered with SLVERR (read data 0) without waiting for the release
    * - ``irq``
-     - 0 from the first ``ctrl_clk`` edge after A+2, because IRQ_STATUS is cleared
+     - 0 from the second ``ctrl_clk`` edge after A+4, because IRQ_STATUS is cleared
 
 A beat that transfers at edge A+1 or earlier is taken, but every page in flight is discarded, and the router restarts its job. An output beat that transfers at edge A+1 or earlier is delivered. After release ``in_ready`` stays 0 until CTRL.enable is set, and every register reads its reset value. An access offered in the first cycle after release is accepted once the ready ports rise and completes normally.
 
