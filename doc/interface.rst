@@ -325,7 +325,7 @@ Requests that meet
    * - CTRL.enable cleared with pages open
      - the open pages complete, lanes between pages open no new page
    * - several lanes ending a page in one cycle
-     - their statuses leave one per beat, lanes taking turns round-robin after the lane last served, and each lane's rows go on unhindered
+     - their statuses leave one per beat, lanes taking turns round-robin after the lane picked last, where a status is picked as it enters the filter's status registers, also while ``out_ready`` is low, and each lane's rows go on unhindered
    * - a status and the next page's rows of the same lane
      - either may leave first, and the router counts rows
    * - the router's choice among ready lanes

@@ -223,7 +223,7 @@ Slots and status
 
 The filter offers one output beat a cycle to the top, with up to four slots and one status. The top takes the beat in every cycle in which ``slot_ready``, a register in the top, is high. When ``slot_ready`` is low nothing is taken, and the filter may offer the same or another beat in the next cycle.
 
-A page's status leaves after the page's last row on that lane has left, in the same beat or later. At most one status leaves per beat, and lanes with a status waiting take turns round-robin. Statuses of one lane leave in page order, but rows of the lane's next page may leave before the previous page's status. The router finds the page boundary from the rows-passed count in the status. Every page takes at least one input beat and at most one page can end per beat, so one status per beat always keeps up. The status word is given in Interface, section Output stream.
+A page's status leaves after the page's last row on that lane has left, in the same beat or later. At most one status leaves per beat. Lanes with a status waiting take turns round-robin after the lane picked last, where a status is picked as it enters the filter's status registers, also while ``out_ready`` is low, and the statuses leave in the order picked. Statuses of one lane leave in page order, but rows of the lane's next page may leave before the previous page's status. The router finds the page boundary from the rows-passed count in the status. Every page takes at least one input beat and at most one page can end per beat, so one status per beat always keeps up. The status word is given in Interface, section Output stream.
 
 Control
 -------
