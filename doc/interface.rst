@@ -237,7 +237,7 @@ A write to a read-only register is answered OKAY and changes nothing. STATUS.dra
 Register map
 ------------
 
-Every register is 32 bits and lives in the ``clk`` domain. Bits not listed read 0 and ignore writes. RW1C bits are cleared by writing 1. The addresses mapped are those listed, with n from 0 to ``NUM_TERMS`` - 1 and i from 0 to 2^NUM_TERMS/32 - 1. With six terms the term registers span 0x100 to 0x15F and the table 0x200 to 0x207.
+Every register is 32 bits and lives in the ``clk`` domain. Bits not listed read 0 and ignore writes. RW1C bits are cleared by writing 1. The addresses mapped are those listed, with n from 0 to ``NUM_TERMS`` - 1 and i from 0 to 2^NUM_TERMS/32 - 1. With six terms the term registers span 0x100 to 0x15F and the table 0x200 to 0x207, and ID reads 0x0D5E0406 (0x0D5E0400 + ``NUM_TERMS``).
 
 ================  ==================  ===========  ===========  ==========================================
 address           name                access       reset        fields
@@ -253,7 +253,7 @@ address           name                access       reset        fields
 0x020             BLOCKS_DROPPED      RO           0x00000000   [31:0] blocks dropped
 0x024             MALFORMED_PAGES     RO           0x00000000   [31:0] malformed statuses sent
 0x028             ROWS_PASSED         RO           0x00000000   [31:0] rows passed
-0x02C             ID                  RO           0x0D5E0408   [31:16] 0x0D5E, [15:8] lanes, [7:0] terms
+0x02C             ID                  RO           0x0D5E0406   [31:16] 0x0D5E, [15:8] lanes, [7:0] terms
 0x100 + 16n       TERM n CFG          RW, guarded  0x00000000   [4:0] offset, [6:5] width, [7] signed, [10:8] op
 0x104 + 16n       TERM n CONST_LO     RW, guarded  0x00000000   [31:0] constant bits [31:0]
 0x108 + 16n       TERM n CONST_HI     RW, guarded  0x00000000   [31:0] constant bits [63:32]
