@@ -18,7 +18,7 @@ The architecture plan was reviewed before design work by working concrete cases 
      - Header, index and discarded beats need no data-buffer room, each lane has more data buffering, and the router serves ready lanes round-robin.
      - ``test=workload``
    * - R2
-     - Sixteen blocks of sequences with 15 literals and a 4-byte match barely compress. Four pages need about 1,092 beats in 1,024 cycles, so the rate is at most 30 although every sequence has 8 bytes.
+     - Sixteen blocks of sequences with 14 literals and a 4-byte match barely compress. Four pages need about 1,092 beats in 1,024 cycles, so the rate is at most 30 although every sequence has 8 bytes.
      - medium
      - The specification states the input bound of 256 beats a page, and the workload stays inside it.
      - ``test=workload``, with the workload pages held to the bound by the model

@@ -97,7 +97,7 @@ A page has 1 to 16 blocks and decodes to at most 8,192 bytes. Rows are 32 to 256
 Input bound
 -----------
 
-A lane emits 8 decoded bytes per cycle, so an 8 KB page takes it 1,024 cycles and the four lanes finish four pages in that time. The stream carries 1,024 beats in the same 1,024 cycles, which is 256 beats per page. Full rate (32 decoded bytes per cycle) is promised only for pages that fit in 256 beats, header, index and padding included, and whose sequences each decode to at least 8 bytes. Pages outside that bound are decoded and filtered correctly at a lower rate. For example, sixteen blocks of sequences with 15 literals and a 4-byte match barely compress, and four such pages need about 1,092 beats, which limits the rate to about 30 bytes per cycle.
+A lane emits 8 decoded bytes per cycle, so an 8 KB page takes it 1,024 cycles and the four lanes finish four pages in that time. The stream carries 1,024 beats in the same 1,024 cycles, which is 256 beats per page. Full rate (32 decoded bytes per cycle) is promised only for pages that fit in 256 beats, header, index and padding included, and whose sequences each decode to at least 8 bytes. Pages outside that bound are decoded and filtered correctly at a lower rate. For example, sixteen blocks of sequences with 14 literals and a 4-byte match barely compress, and four such pages need about 1,092 beats, which limits the rate to about 30 bytes per cycle.
 
 Header unit
 -----------
