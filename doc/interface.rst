@@ -78,11 +78,11 @@ Test ports
 port          direction  width  meaning
 ============  =========  =====  ==================================================================================
 ``scan_en``   in         1      shift enable, 1 in shift mode, also opens every clock gate
-``scan_in``   in         41     chain inputs (``SCAN_CHAINS``)
-``scan_out``  out        41     chain outputs
+``scan_in``   in         63     chain inputs (``SCAN_CHAINS``)
+``scan_out``  out        63     chain outputs
 ============  =========  =====  ==================================================================================
 
-Scan bits [8n+7:8n] are the chains of ``u_lane<n>``, bits [35:32] those of ``u_filter``, bits [39:36] the top's own ``clk`` chains and bit 40 the top's ``ctrl_clk`` chain. The scan ports are used in shift mode only.
+Scan bits [12n+11:12n] are the chains of ``u_lane<n>``, bits [53:48] those of ``u_filter``, bits [61:54] the top's own ``clk`` chains and bit 62 the top's ``ctrl_clk`` chain. The scan ports are used in shift mode only.
 
 Input stream
 ------------
@@ -392,8 +392,8 @@ port               direction  width  meaning
 ``clk``            in         1      core clock
 ``rst_n``          in         1      synchronized core reset
 ``scan_en``        in         1      shift enable
-``scan_in``        in         8      chain inputs (``LANE_CHAINS``)
-``scan_out``       out        8      chain outputs
+``scan_in``        in         12     chain inputs (``LANE_CHAINS``)
+``scan_out``       out        12     chain outputs
 ``cfg_row_len``    in         6      row length in 8-byte words, ROW_LEN[8:3], 4 to 32
 ``lnk_valid``      in         1      a link word is offered
 ``lnk_ready``      out        1      the link FIFO takes the word
@@ -423,8 +423,8 @@ port                 direction  width  meaning
 ``clk``              in         1      core clock
 ``rst_n``            in         1      synchronized core reset
 ``scan_en``          in         1      shift enable
-``scan_in``          in         4      chain inputs (``FILTER_CHAINS``)
-``scan_out``         out        4      chain outputs
+``scan_in``          in         6      chain inputs (``FILTER_CHAINS``)
+``scan_out``         out        6      chain outputs
 ``cfg_row_len``      in         6      row length in 8-byte words, ROW_LEN[8:3]
 ``cfg_key_sel``      in         4      key term, KEY_SEL[3:0]
 ``dec_valid``        in         4      bit n from lane n
