@@ -16,7 +16,7 @@ The architecture plan was reviewed before design work by working concrete cases 
      - A lane ends a page while the others are mid-page. The next page's header and 16 index beats come before its data, a two-beat buffer runs dry for at least 8 cycles and the rate falls to about 31.75 bytes a cycle.
      - high
      - Header, index and discarded beats need no data-buffer room, each lane has more data buffering, and the router serves ready lanes round-robin.
-     - ``test=workload``
+     - ``test=workload``, ``test=index16``
    * - R2
      - Sixteen blocks of sequences with 14 literals and a 4-byte match barely compress. Four pages need about 1,092 beats in 1,024 cycles, so the rate is at most 30 although every sequence has 8 bytes.
      - medium
@@ -36,17 +36,17 @@ The architecture plan was reviewed before design work by working concrete cases 
      - The key term is rewritten while a page is in a lane. The header unit dropped blocks under the old term and the filter drops the rest under the new one, so the page returns no rows.
      - high
      - Row length, key select, term and table registers accept writes only while the engine is disabled and drained, and answer SLVERR otherwise.
-     - ``test=regs``
+     - ``test=registers``
    * - R6
      - ``rst_n`` falls shortly after an edge while a beat is offered to a ready lane. The registered ready stays high, the router counts a beat that the reset clears, and the ready can go metastable near the edge.
      - medium
-     - Every ready and valid port is held low by the synchronized reset, and the router restarts its job after a core reset. Assertion is now synchronized as well (R18).
-     - ``test=resets``
+     - Every ready and valid port is held low by the synchronized reset, and the router restarts its job after a core reset. Assertion is synchronized as well (R18).
+     - ``test=reset_core``
    * - R7
      - A core reset in mid-page leaves the router sending the rest of the page, which the cleared context reads as a header, and every later page on that lane is out of frame.
      - high
      - A context opens only on a beat with the magic and 1 to 16 blocks, and ``in_last`` always closes it. Lengths that disagree with ``in_last`` make the page malformed.
-     - ``test=resets``, ``test=malformed``
+     - ``test=reset_core``, ``test=malformed``
    * - R8
      - A signed key range of -5 to 3 read unsigned has its minimum above its maximum, and the block is dropped without notice.
      - medium
@@ -56,7 +56,7 @@ The architecture plan was reviewed before design work by working concrete cases 
      - After the late change a block starting with a match of offset 4 takes its bytes from the forwarding loop, not the window, so a fix at the macros' read data leaves them nonzero, and a mask added to the loop later lengthens the lane's tightest path.
      - high
      - The frozen lane computes a per-byte zero mask in the copy address stage from a region start register and applies it at the final byte select. The late change only moves the register's load to each block start.
-     - ``test=offsets``, ``test=zeromask`` at a page start, not yet run at a block start
+     - ``test=offsets`` at a page start, not yet run at a block start
    * - R10
      - The macro model charges 1.345 pJ a clock edge, so an ungated macro draws 5.7 mW before sign-off adds 2.5 mW, and the 1% partition share allows only 0.6 ohm to each macro. The macro's 218 ps read has only a typical view.
      - high
@@ -96,14 +96,14 @@ The architecture plan was reviewed before design work by working concrete cases 
      - A page's status can leave after rows of the same lane's next page, because only one status leaves per beat and a status may wait behind other lanes' statuses while its lane's rows go on.
      - low
      - Allowed. Statuses of a lane stay in page order and the router assigns rows by the rows-passed count.
-     - ``test=backpressure``
+     - ``test=stall``, ``test=random``
    * - R18
      - An asynchronous assertion of a reset clears ready and valid registers between clock edges, so a port can change in the middle of a cycle and a transfer is half seen.
      - medium
      - The synchronizers synchronize assertion as well as release, so every port changes only at a clock edge. The minimum reset lengths cover the extra edges.
-     - ``test=resets``
+     - ``test=reset_core``, ``test=reset_ctrl``, ``test=reset_both``
    * - R19
      - For offsets 1 to 7 the zero mask was taken from the match's nominal source, not from the replicated byte actually selected, so bytes before the page start passed and the previous page's data leaked into the new one.
      - high
      - The mask is computed from the address of the byte actually selected, match start - d + (k mod d).
-     - ``test=zeromask``
+     - ``test=offsets``

@@ -420,21 +420,25 @@ The reference model (model/) builds pages from rows, compresses them with its ow
      - covers
    * - ``test=workload``
      - four busy lanes on pages within the input bound, every block kept, every row passing, ``out_ready`` high, page changes on every lane, and the printed ``FIGURE decoded_bytes_per_cycle`` (32 or more)
+   * - ``test=index16``
+     - 48 pages dealt round-robin at the input bound (255 and 256 beats with 16 blocks, 256 beats with 11), failing below 32 bytes a cycle in the printed ``FIGURE index16_bytes_per_cycle``, then case ``bubbles``, one lane at full speed with a page of long literal runs followed by a page that opens with 6,600 literals, failing on any cycle without a word
    * - ``test=offsets``
-     - every offset from 1 to 16 at every start byte, at page starts and inside pages, and long offsets up to 8,192
+     - every offset from 1 to 16 at every start byte, at page starts and inside pages, long offsets up to 8,192, length extensions at every token position, and the zero mask with offsets 1 to 16 at a page start after a page of nonzero data and matches before the page start
    * - ``test=rows``
      - rows of 32, 40, 136 and 256 bytes, fields of every width and signedness, every operator and table patterns, then rows that each differ from a passing row head in one bit, so that every bit of every lane's row head decides a term
    * - ``test=drop``
      - key drop with signed and unsigned ranges across zero, every operator, pages with all blocks dropped and the blocks-dropped count
    * - ``test=malformed``
      - bad magic, 0 or 27 blocks, truncated index, early and late ``in_last``, zero lengths, minimum above maximum, offset 0, runs past the block, blocks decoding short and long, each followed by good pages
-   * - ``test=backpressure``
-     - random ``out_ready`` and ``in_valid`` gaps, slot order and statuses behind next-page rows
-   * - ``test=regs``
-     - reset values, access types, every response, guarded writes while busy, a write and read pending together, interrupts
-   * - ``test=resets``
-     - each reset alone and both together at the minimum length, in mid-traffic, from a random start state, in each cycle of a register-bus transfer, and an access in the first cycle after release
-   * - ``test=index16``
-     - 16-block pages with the lanes changing page in step, rate held through the page changes
-   * - ``test=zeromask``
-     - offsets 1 to 15 at a page start after a page of nonzero data, and matches before the page start
+   * - ``test=stall``
+     - ``out_ready`` low for 1,500 cycles, then high one cycle in four, then in random runs, with slot order, statuses behind next-page rows and the counters checked, then cases ``overrun`` and ``overrun_drop``, in which ``out_ready`` is held low while a page fills the data buffers, a page cut in its index or inside a dropped block follows, and then the next page
+   * - ``test=random``
+     - mixed pages under random row lengths, terms, tables and key drops, with ``in_valid`` gaps and random ``out_ready``
+   * - ``test=registers``
+     - reset values, access types, every response, address and data in either order, guarded writes while busy, a write and a read pending together, interrupts
+   * - ``test=reset_core``
+     - core reset at the minimum length in mid-traffic and in each cycle of an access, then a beat and an access in the first cycle after release
+   * - ``test=reset_ctrl``
+     - control reset in each cycle of an access, then an access in the first cycle after release
+   * - ``test=reset_both``
+     - both resets from a random state with traffic, back-pressure and a read in flight, and a control reset that ends while the core is still in reset
