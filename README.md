@@ -36,7 +36,7 @@ Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 9 
 
 The sign-off command (`signoff`, installed on the machine) is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The project's own checks in scripts/ cover what it does not measure. The four-state reset simulation passes on the RTL. Scan shift has passed on the final netlists of every level, the layout checks (utilization, channels, SLVT share, macro clocks) pass on the final databases, and flat timing fails on the link words into lane 1's FIFO and on hold from the filter's slot outputs (runs/signoff.rst).
 
-The lane is 3% over the planned 40,000 cells of its limits (inside the 1.5 times that sign-off allows), mostly because of the 32-word link FIFO that a 16-block index needs. Nothing was padded or cut. Open items stand in signoff/pending.
+Sign-off's size check counts synthesized cells. The lane's sign-off run of full pass 9 synthesized 58,271 cells (runs/signoff.csv), 1.46 times the 40,000 cells of its limits against the 1.5 times that sign-off allows, mostly because of the 32-word link FIFO that a 16-block index needs. Nothing was padded or cut. Open items stand in signoff/pending.
 
 ## Building
 
