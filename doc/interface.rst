@@ -121,7 +121,7 @@ bytes     field               value
 24 to 31  reserved            ignored
 ========  ==================  ===============================================================================
 
-The blocks follow in index order. Each starts on a beat boundary and occupies ceil(clen/32) beats, and the bytes past clen in its last beat are padding. A block is a standard LZ4 block, a series of sequences each laid out as below. The last sequence of a block has literals only and ends exactly at the block's last byte.
+The blocks follow in index order. Each starts on a beat boundary and occupies ceil(clen/32) beats, and the bytes past clen in its last beat are padding. A block is a standard LZ4 block, a series of sequences each laid out as below. The last sequence of a block has literals only and ends exactly at the block's last byte. A block may also end right after a match, and the match-length bits of a block's last token are ignored.
 
 ======================  =====================================================================================
 bytes                   content
@@ -266,7 +266,7 @@ address           name                access       reset        fields
 CTRL and STATUS
 ~~~~~~~~~~~~~~~
 
-CTRL.enable lets lanes that are between pages open new pages. Clearing it stops new pages from opening, and the pages already open complete and leave with their statuses. STATUS.busy is 1 while any lane has a page open, or any part of a page is still in the engine, from the input stage to the output stage. A lane that is discarding beats up to ``in_last`` is not busy. STATUS.drained is 1 when CTRL.enable is 0 and STATUS.busy is 0. Software waits for drained before it writes a guarded register.
+CTRL.enable lets lanes that are between pages open new pages. Clearing it stops new pages from opening, and the pages already open complete and leave with their statuses. STATUS.busy is 1 while any lane has a page open, or any part of a page is still in the engine, from the input stage to the output stage. A lane that is discarding beats up to ``in_last`` is not busy. Every beat counts as busy for two cycles after it transfers, also one that is then discarded. STATUS.drained is 1 when CTRL.enable is 0 and STATUS.busy is 0. Software waits for drained before it writes a guarded register.
 
 ROW_LEN and KEY_SEL
 ~~~~~~~~~~~~~~~~~~~

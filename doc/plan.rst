@@ -180,7 +180,7 @@ A source byte whose address lies before the region start yields a zero byte. The
 Block length and page end
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each block emits exactly ceil(L/8) words, where L is the decoded length on its first link word. A block that decodes short is padded with zero bytes, and one that decodes long is cut at L bytes. A page emits at most 1,024 words, and anything beyond is cut. The page's last data word carries ``dec_end`` and ``dec_desc``, the descriptor with bit 20 set to the header finding OR the lane's own findings. A page without data words leaves as one word with ``dec_end`` and ``dec_nodata`` set and ``dec_data`` = 0. The lane may hold a page's last word until it sees the end word on the link, but in steady state it must not lose a cycle per page.
+Each block emits exactly ceil(L/8) words, where L is the decoded length on its first link word. A block that decodes short is padded with zero bytes, and one that decodes long is cut at L bytes. Bytes of the last word past L are zero. A page emits at most 1,024 words, and anything beyond is cut. The page's last data word carries ``dec_end`` and ``dec_desc``, the descriptor with bit 20 set to the header finding OR the lane's own findings. A page without data words leaves as one word with ``dec_end`` and ``dec_nodata`` set and ``dec_data`` = 0. The lane may hold a page's last word until it sees the end word on the link, but in steady state it must not lose a cycle per page.
 
 Lane findings
 ~~~~~~~~~~~~~
@@ -194,7 +194,7 @@ The lane marks a page malformed for any of these:
 * a page that decodes to more than 8,192 bytes
 * a block decoded length that is not a multiple of the row length (``cfg_row_len`` words of 8 bytes)
 
-A block ends normally when its compressed bytes are used up at a sequence boundary. Decoding always goes on to the block end, so a bad page never stalls the lane. A match that reaches before its block's start but stays inside the page copies the window as it stands.
+A match with offset 0 yields zero bytes, and a sequence that runs past its block's compressed bytes yields the bytes present, the rest of the block being zero. A block ends normally when its compressed bytes are used up at a sequence boundary. Decoding always goes on to the block end, so a bad page never stalls the lane. A match that reaches before its block's start but stays inside the page copies the window as it stands.
 
 Filter
 ------
