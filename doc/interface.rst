@@ -205,6 +205,19 @@ Address bits [1:0] are ignored. Each accepted access becomes one request of exac
 
 .. list-table::
    :header-rows: 1
+   :widths: 45 55
+
+   * - event
+     - timing
+   * - an access offered at a ``ctrl_clk`` edge at which the slave is idle
+     - accepted at the next ``ctrl_clk`` edge
+   * - the access's register-bus request
+     - the ``clk`` cycle that begins at the first ``clk`` edge after acceptance
+   * - ``in_ready`` after a write to CTRL.enable
+     - follows the new value from the third ``clk`` edge after the write is accepted
+
+.. list-table::
+   :header-rows: 1
    :widths: 50 12 38
 
    * - condition, first match applies
@@ -278,7 +291,20 @@ Interrupts and counters
 
 A status is sent when it transfers on the output stream. IRQ_STATUS[0] is set for every status sent and IRQ_STATUS[1] for every status sent with the malformed bit. ``irq`` is 1 while any bit of IRQ_STATUS & IRQ_ENABLE is 1. It is a ``ctrl_clk`` register, so it follows IRQ_STATUS and IRQ_ENABLE at the next ``ctrl_clk`` edge.
 
-The counters are 32 bits and wrap. PAGES_IN counts pages opened, BLOCKS_DROPPED the blocks dropped by the header unit, PAGES_OUT and MALFORMED_PAGES the statuses sent and those with the malformed bit, and ROWS_PASSED the sum of the rows-passed fields of the statuses sent.
+The counters are 32 bits and wrap. PAGES_IN counts pages opened, BLOCKS_DROPPED the blocks dropped by the header unit, PAGES_OUT and MALFORMED_PAGES the statuses sent and those with the malformed bit, and ROWS_PASSED the sum of the rows-passed fields of the statuses sent. The registers follow the ports with these delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - register
+     - changes at
+   * - PAGES_OUT, MALFORMED_PAGES, ROWS_PASSED, IRQ_STATUS
+     - the first ``clk`` edge after the status transfers
+   * - PAGES_IN, BLOCKS_DROPPED
+     - the third ``clk`` edge after the header or index beat transfers
+   * - STATUS.busy
+     - rises at the first ``clk`` edge after a beat transfers, and falls at the second ``clk`` edge after the last status transfers
 
 Terms and table
 ~~~~~~~~~~~~~~~
