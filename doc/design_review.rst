@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by working concrete cases through it. Every fault found was fixed in the plan, and rows R1 to R14 keep the result. Rows R15 to R19 are faults found in later work on the architecture. Each was fixed or settled in the specification, R15 only in part. The last column names the testbench run or the flow run that covers the case.
+The architecture plan was reviewed before design work by working concrete cases through it. Every fault found was fixed in the plan, and rows R1 to R14 keep the result. Rows R15 to R19 are faults found in later work on the architecture. Each was fixed or settled in the specification. The last column names the testbench run or the flow run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +85,8 @@ The architecture plan was reviewed before design work by working concrete cases 
    * - R15
      - With the lanes in step, four 16-block indexes fill the stream for 68 cycles, and each lane waits 72 cycles for its next data beat. A buffer of six beats lasts 24 cycles.
      - high
-     - Each lane buffers 18 beats, two at the top and a 32-word link FIFO in the lane. Full rate was then measured up to 242 beats a page. At 255 beats a lane still starves at its page changes and ``test=index16`` gives 31.687 bytes a cycle, so the case stays open for pages of 243 to 256 beats.
-     - ``test=index16`` (open), ``test=workload``
+     - Each lane buffers 20 beats, four at the top and a 32-word link FIFO in the lane, which cover the 72 cycles and the latency from the input port to the lane's parser (specification, Sizes and margins).
+     - ``test=index16``, ``test=workload``
    * - R16
      - A block that decodes short leaves an incomplete row, so the filter waits for bytes that never come, or frames the next page's rows from the wrong byte.
      - high

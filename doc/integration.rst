@@ -23,7 +23,7 @@ Router
 The router must keep these rules, which the engine does not check:
 
 * A beat transfers at a ``clk`` edge with ``in_valid`` and ``in_ready[in_lane]`` at 1. ``in_ready`` is registered and per lane.
-* The ready lanes are served round-robin. The engine's data buffers (18 beats a lane) are sized on that order, and another order can lose throughput.
+* The ready lanes are served round-robin. The engine's data buffers (20 beats a lane) are sized on that order, and another order can lose throughput.
 * Page n of a job goes to lane n mod 4, every page is sent whole and in order on its lane, and ``in_last`` marks its last beat.
 * Each index beat's key minimum and maximum follow the key term's width and signedness, extended to 64 bits, or blocks may be dropped wrongly.
 * Full rate (32 decoded bytes per cycle) holds only for pages of at most 256 beats, header, index and padding included, whose sequences each decode to at least 8 bytes.

@@ -153,7 +153,7 @@ Dispatch and buffering
 
 ``in_ready[n]`` is registered and depends on lane n's context alone. It is high when the lane's data buffer has room for the next beat and for every beat in the input pipeline that may carry data, and the lane's four page-end slots can take every page end that may still arrive. A beat that the header and index already decoded show to be a header, index or discarded beat needs no data-buffer room. Such beats are the next two in the idle phase and the next three in the discard phase. In the index phase and inside a dropped block they are the beats left of the index or the block, but no more than the first beat that may be the page's last and the two after it, because ``in_last`` can end a page at any beat and the two beats after it may be the next page's header and first index beat. With a full data buffer a lane therefore holds off the next page's header and index beats for a few cycles. While CTRL.enable is 0 an idle context accepts nothing, and pages already open run to completion.
 
-Each lane has a data buffer of two beats at the top, which feeds the lane's link at one 16-byte word per cycle, and the lane's own link FIFO of 32 words (16 beats). Together they hold 18 beats of data for each lane. The depth follows from the page change near the input bound, derived in Sizes and margins. The router must serve the ready lanes round-robin, because that derivation rests on it.
+Each lane has a data buffer of four beats at the top (``LINK_BEATS``), which feeds the lane's link at one 16-byte word per cycle, and the lane's own link FIFO of 32 words (16 beats). Together they hold 20 beats of data for each lane. The depth follows from the page change near the input bound and the latency to the lane's parser, derived in Sizes and margins. The router must serve the ready lanes round-robin, because that derivation rests on it.
 
 Decode lane
 -----------
@@ -278,7 +278,7 @@ The lane's link FIFO of 32 words is flip-flops and is not in the first estimate.
 Partition pins
 ~~~~~~~~~~~~~~
 
-A lane has ``lnk_``, ``cfg_``, ``clk``, ``rst_n`` and ``scan_*`` on its south edge and ``dec_`` on its east edge, as placed for ``u_lane0``. Lanes 0 and 2 take their link straight from the strip, while the links of lanes 1 and 3 cross lanes 0 and 2 vertically on M7. The filter has the ``dec_`` ports of lanes 0 and 1 on its west edge, those of lanes 2 and 3 on its east edge, and everything else on its south edge. The input bus runs along the strip, each lane's two-beat data buffer sits below its link pins, and the slots leave the filter's south edge and spread along the strip to their bytes.
+A lane has ``lnk_``, ``cfg_``, ``clk``, ``rst_n`` and ``scan_*`` on its south edge and ``dec_`` on its east edge, as placed for ``u_lane0``. Lanes 0 and 2 take their link straight from the strip, while the links of lanes 1 and 3 cross lanes 0 and 2 vertically on M7. The filter has the ``dec_`` ports of lanes 0 and 1 on its west edge, those of lanes 2 and 3 on its east edge, and everything else on its south edge. The input bus runs along the strip, each lane's four-beat data buffer sits below its link pins, and the slots leave the filter's south edge and spread along the strip to their bytes.
 
 Macros
 ~~~~~~
@@ -307,9 +307,11 @@ Sizes and margins
 Data buffering
 ~~~~~~~~~~~~~~
 
-Near the input bound every beat of a page decodes on average to 32 bytes (8,192 bytes in 256 beats), which a lane emits in 4 cycles. The four lanes then take the whole stream between them, and the router's round-robin gives each lane one beat in four cycles. There is no spare stream capacity to fill a lane's buffer ahead of a page change. When lane n ends a page, the next page's header and 16 index beats come at that same one beat in four cycles, and the first data beat of the new page takes one more turn. For 18 turns, 72 cycles, the lane must keep emitting from data it already holds, which is 72 x 8 = 576 bytes, or 18 beats at 32 bytes a beat.
+Near the input bound every beat of a page decodes on average to 32 bytes (8,192 bytes in 256 beats), which a lane emits in 4 cycles. The four lanes then take the whole stream between them, and the router's round-robin gives each lane one beat in four cycles. There is no spare stream capacity to fill a lane's buffer ahead of a page change. When lane n ends a page, the next page's header and 16 index beats come at that same one beat in four cycles, and the first data beat of the new page takes one more turn, 18 turns or 72 cycles after the old page's last beat.
 
-Lanes out of step near the bound do not shorten the gap. A lane that changes page while the other three are in their data phase still gets one beat in four cycles, because the other lanes' buffers are also being drained at the same rate and they stay ready. With the lanes in step all four indexes arrive together and fill the stream for 68 cycles. Either way the gap is 18 turns, so the buffering must hold 18 beats: two beats at the top and 32 words (16 beats) in the link FIFO. A buffer of six beats covers only 24 cycles and runs dry at every 16-block page change.
+That beat takes 16 cycles from the input port to the lane's output. It reaches the lane's parser 4 cycles after it transfers, through the input stage, the decode stage, the data buffer, the link and the link FIFO, and the parser, command queue, copy engine and output stage take the other 12. While the lane emits in every cycle, the work already past its link FIFO keeps it emitting for at least those 12 cycles. The buffers must therefore bridge 72 + 4 = 76 cycles, which is 608 bytes or 19 beats at 32 bytes a beat, and a lane buffers 20.
+
+Lanes out of step near the bound do not shorten the gap. A lane that changes page while the other three are in their data phase still gets one beat in four cycles, because the other lanes' buffers are also being drained at the same rate and they stay ready. With the lanes in step all four indexes arrive together and fill the stream for 68 cycles. Either way the gap is 18 turns. A buffer of six beats covers only 24 cycles and runs dry at every 16-block page change.
 
 Row buffer
 ~~~~~~~~~~
