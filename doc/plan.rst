@@ -158,7 +158,7 @@ Each lane has a data buffer of four beats at the top (``LINK_BEATS``), which fee
 Decode lane
 -----------
 
-A lane takes link words into its 32-word link FIFO, parses LZ4 sequences from them and passes literals and matches to the copy engine, which builds 8-byte output words in decoded order. ``lnk_ready`` depends on the FIFO's state alone. A lane emits one word in every cycle in which it has input and ``dec_ready`` is high, for every offset from 1 to 8,192, as long as each sequence decodes to at least 8 bytes. Page and block changes cost no cycle, and neither does a sequence end, so bytes of consecutive sequences share an output word.
+A lane takes link words into its 32-word link FIFO, parses LZ4 sequences from them and passes literals and matches through a command queue of four entries to the copy engine, which builds 8-byte output words in decoded order. The queue is sized in Sizes and margins. ``lnk_ready`` depends on the FIFO's state alone. A lane emits one word in every cycle in which it has input and ``dec_ready`` is high, for every offset from 1 to 8,192, as long as each sequence decodes to at least 8 bytes. Page and block changes cost no cycle, and neither does a sequence end, so bytes of consecutive sequences share an output word.
 
 Window
 ~~~~~~
@@ -312,6 +312,11 @@ Near the input bound every beat of a page decodes on average to 32 bytes (8,192 
 That beat takes 16 cycles from the input port to the lane's output. It reaches the lane's parser 4 cycles after it transfers, through the input stage, the decode stage, the data buffer, the link and the link FIFO, and the parser, command queue, copy engine and output stage take the other 12. While the lane emits in every cycle, the work already past its link FIFO keeps it emitting for at least those 12 cycles. The buffers must therefore bridge 72 + 4 = 76 cycles, which is 608 bytes or 19 beats at 32 bytes a beat, and a lane buffers 20.
 
 Lanes out of step near the bound do not shorten the gap. A lane that changes page while the other three are in their data phase still gets one beat in four cycles, because the other lanes' buffers are also being drained at the same rate and they stay ready. With the lanes in step all four indexes arrive together and fill the stream for 68 cycles. Either way the gap is 18 turns. A buffer of six beats covers only 24 cycles and runs dry at every 16-block page change.
+
+Command queue
+~~~~~~~~~~~~~
+
+The parser adds up a literal length's extension bytes at most eight a cycle, so the 26 extension bytes of a 6,600-literal run take it about five cycles. When the commands ahead are 16-byte literal slices and short tails, an entry of the lane's command queue holds about two output cycles of work. Four entries hold about eight cycles, which covers the parser at a page or block change into a long literal run.
 
 Row buffer
 ~~~~~~~~~~
