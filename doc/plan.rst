@@ -412,7 +412,7 @@ After sign-off a match whose offset reaches before its own block's start must wr
 RTL status
 ----------
 
-The RTL is frozen as of full pass 2. The lane's misses after the first full pass, at clock-gate enables and at the link FIFO's inputs, came from the gates' early clocks and were removed in the flow by splitting the gates before the tree, with no change to the RTL. From freeze on, every RTL change needs a reason from a report, a review or a failing test, and is listed in the run records. Five have been made: the assertions arm only after reset has acted on two edges (the top's gate-level runs from random starts), each partition takes its reset from its own copy of the core reset register in the top, placed beside it (the top's setup misses from the single register, full pass 4), each 16-bit slice of a link word has its own copy of the one-hot word select registers (the top's setup report of full pass 5, where one copy spent 78 ps buffering its 128 loads on the way to lanes 1 and 3), and the lane's link FIFO reads its head word through six one-hot copies of its read pointer, each for 25 bits and clocked only on a pop (the lane's global route report of full pass 6, -254 ps through the decoded pointer's fan-out), and the filter registers its synchronous reset once at its pin, with the top's copy for it taken one stage earlier so that every filter register is reset on the same cycle as before (the filter's sign-off of full pass 7, -104.1 ps from rst_n through its fan-out in the 643 ps that the pin's budget leaves). The open functional items (the 255-beat throughput of ``test=index16`` and the lane's occasional long-literal bubbles) each have a failing test, which is the reason that a fix will cite.
+The RTL is frozen as of full pass 2. The lane's misses after the first full pass, at clock-gate enables and at the link FIFO's inputs, came from the gates' early clocks and were removed in the flow by splitting the gates before the tree, with no change to the RTL. From freeze on, every RTL change needs a reason from a report, a review or a failing test, and is listed in the run records. Eight have been made: the assertions arm only after reset has acted on two edges (the top's gate-level runs from random starts), each partition takes its reset from its own copy of the core reset register in the top, placed beside it (the top's setup misses from the single register, full pass 4), each 16-bit slice of a link word has its own copy of the one-hot word select registers (the top's setup report of full pass 5, where one copy spent 78 ps buffering its 128 loads on the way to lanes 1 and 3), and the lane's link FIFO reads its head word through six one-hot copies of its read pointer, each for 25 bits and clocked only on a pop (the lane's global route report of full pass 6, -254 ps through the decoded pointer's fan-out), and the filter registers its synchronous reset once at its pin, with the top's copy for it taken one stage earlier so that every filter register is reset on the same cycle as before (the filter's sign-off of full pass 7, -104.1 ps from rst_n through its fan-out in the 643 ps that the pin's budget leaves). Three more each have a test that failed without them. The in_ready count of beats needing no data-buffer room stops two beats after the first beat that may end the page (cases ``overrun`` and ``overrun_drop`` of ``test=stall``). Each lane's data buffer at the top holds four beats (the rate of ``test=index16``), and the lane's command queue four entries (case ``bubbles`` of ``test=index16``).
 
 Verification
 ------------
