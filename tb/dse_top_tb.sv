@@ -245,6 +245,7 @@ module dse_top_tb;
   bit measure_started;
   bit measure_ended;
   longint measure_count;
+  longint measure_total;
   longint measure_start_count;
   longint measure_end_count;
   longint measure_start_cycle;
@@ -349,23 +350,17 @@ module dse_top_tb;
       gap_last = cycle;
       gap_words++;
     end
+    // the middle 90% of the phase's row words
     if (measure_on) begin
-      if (!measure_started && words_seen[0] > 0 && words_seen[1] > 0 && words_seen[2] > 0 && words_seen[3] > 0) begin
+      measure_count += slots;
+      if (!measure_started && measure_count >= measure_total / 20) begin
         measure_started = 1'b1;
         measure_start_cycle = cycle;
         measure_start_count = measure_count;
-      end
-      measure_count += slots;
-      if (measure_started && !measure_ended) begin
-        for (int slot = 0; slot < 4; slot++) begin
-          if (words_seen[slot] >= lane_total[slot]) begin
-            measure_ended = 1'b1;
-          end
-        end
-        if (measure_ended) begin
-          measure_end_cycle = cycle;
-          measure_end_count = measure_count;
-        end
+      end else if (measure_started && !measure_ended && measure_count >= measure_total - measure_total / 20) begin
+        measure_ended = 1'b1;
+        measure_end_cycle = cycle;
+        measure_end_count = measure_count;
       end
     end
   endtask
@@ -729,8 +724,12 @@ module dse_top_tb;
   endtask
 
   task automatic run_phase(input string name);
-    logic [31:0] status;
     start_phase(name);
+    finish_phase(name);
+  endtask
+
+  task automatic finish_phase(input string name);
+    logic [31:0] status;
     wait_phase(name);
     reg_read(REG_STATUS, status);
     if (status[0] !== 1'b0) begin
@@ -834,23 +833,28 @@ module dse_top_tb;
 
   task automatic run_workload(input string name, input string figure);
     real figure_value;
-    measure_on = 1'b1;
     measure_started = 1'b0;
     measure_ended = 1'b0;
     measure_count = 0;
-    run_phase(name);
+    start_phase(name);
+    measure_total = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      measure_total += expected_words[lane].size();
+    end
+    measure_on = 1'b1;
+    finish_phase(name);
     measure_on = 1'b0;
     if (!measure_started || !measure_ended || measure_end_cycle <= measure_start_cycle) begin
-      fail($sformatf("case %s: no span with all four lanes busy", name));
+      fail($sformatf("case %s: no middle 90%% of its row words", name));
     end else begin
-      figure_value = 8.0 * real'(measure_end_count - measure_start_count) / real'(measure_end_cycle - measure_start_cycle + 1);
-      $display("span of four busy lanes: cycles %0d to %0d, %0d slot words", measure_start_cycle, measure_end_cycle,
-               measure_end_count - measure_start_count);
+      figure_value = 8.0 * real'(measure_end_count - measure_start_count) / real'(measure_end_cycle - measure_start_cycle);
+      $display("middle 90%% of the row words: cycles %0d to %0d, %0d slot words", measure_start_cycle + 1,
+               measure_end_cycle, measure_end_count - measure_start_count);
       $display("FIGURE %s %0.3f", figure, figure_value);
       // the requirements' sustained rate: every lane emits a word in every cycle of the span
-      if (measure_end_count - measure_start_count < 4 * (measure_end_cycle - measure_start_cycle + 1)) begin
+      if (measure_end_count - measure_start_count < 4 * (measure_end_cycle - measure_start_cycle)) begin
         fail($sformatf("case %s: %0.3f bytes a cycle, below 32 (%0d slot words in %0d cycles)", name, figure_value,
-                       measure_end_count - measure_start_count, measure_end_cycle - measure_start_cycle + 1));
+                       measure_end_count - measure_start_count, measure_end_cycle - measure_start_cycle));
       end
     end
   endtask
