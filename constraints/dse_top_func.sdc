@@ -13,11 +13,11 @@ source constraints/dse_top.sdc
 # the chains shift only at 10 ns, so this mode gives the scan ports a token
 # 100 ps outside the engine; the ports stay constrained because scan flops time
 # their scan input whatever scan_en holds
-set_input_delay {*}$core -max 100 [get_ports {scan_en scan_in[61:0]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[61:0]}]
-set_output_delay {*}$core -max 100 [get_ports {scan_out[61:0]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[61:0]}]
-set_input_delay {*}$control -max 100 [get_ports {scan_in[62]}]
-set_input_delay {*}$control -min 0 [get_ports {scan_in[62]}]
-set_output_delay {*}$control -max 100 [get_ports {scan_out[62]}]
-set_output_delay {*}$control -min 0 [get_ports {scan_out[62]}]
+set_input_delay {*}$core -max 100 [get_ports {scan_en scan_in[63:0]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[63:0]}]
+set_output_delay {*}$core -max 100 [get_ports {scan_out[63:0]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[63:0]}]
+set_input_delay {*}$control -max 100 [get_ports {scan_in[64]}]
+set_input_delay {*}$control -min 0 [get_ports {scan_in[64]}]
+set_output_delay {*}$control -max 100 [get_ports {scan_out[64]}]
+set_output_delay {*}$control -min 0 [get_ports {scan_out[64]}]

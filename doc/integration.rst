@@ -50,7 +50,7 @@ The stream budgets assume the router abutted on the south edge. The AXI4-Lite an
 Scan
 ----
 
-The engine has 63 scan chains of at most 1,000 flip-flops each, stitched by the flow on every level. Bits [12n+11:12n] of ``scan_in`` and ``scan_out`` belong to ``u_lane<n>``, bits [53:48] to the filter, bits [61:54] to the top's ``clk`` registers and bit 62 to its ``ctrl_clk`` registers, so ``clk`` and ``ctrl_clk`` registers never share a chain. In shift mode ``scan_en`` is 1, both clocks run at 10 ns and ``scan_en`` holds every clock gate open, including those of the SRAM macros. The reset synchronizers are not on any chain, and no chain ends on one.
+The engine has 65 scan chains of at most 1,000 flip-flops each, stitched by the flow on every level. Bits [12n+11:12n] of ``scan_in`` and ``scan_out`` belong to ``u_lane<n>``, bits [53:48] to the filter, bits [63:54] to the top's ``clk`` registers and bit 64 to its ``ctrl_clk`` registers, so ``clk`` and ``ctrl_clk`` registers never share a chain. In shift mode ``scan_en`` is 1, both clocks run at 10 ns and ``scan_en`` holds every clock gate open, including those of the SRAM macros. The reset synchronizers are not on any chain, and no chain ends on one.
 
 Power
 -----

@@ -78,11 +78,11 @@ Test ports
 port          direction  width  meaning
 ============  =========  =====  ==================================================================================
 ``scan_en``   in         1      shift enable, 1 in shift mode, also opens every clock gate
-``scan_in``   in         63     chain inputs (``SCAN_CHAINS``)
-``scan_out``  out        63     chain outputs
+``scan_in``   in         65     chain inputs (``SCAN_CHAINS``)
+``scan_out``  out        65     chain outputs
 ============  =========  =====  ==================================================================================
 
-Scan bits [12n+11:12n] are the chains of ``u_lane<n>``, bits [53:48] those of ``u_filter``, bits [61:54] the top's own ``clk`` chains and bit 62 the top's ``ctrl_clk`` chain. The scan ports are used in shift mode only.
+Scan bits [12n+11:12n] are the chains of ``u_lane<n>``, bits [53:48] those of ``u_filter``, bits [63:54] the top's own ``clk`` chains and bit 64 the top's ``ctrl_clk`` chain. The scan ports are used in shift mode only.
 
 Input stream
 ------------

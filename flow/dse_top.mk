@@ -40,7 +40,7 @@ export PIN_LAYER_VER := M5
 export PDN_ARRANGEMENT := top
 
 # scan: eight clk chains on bits 54 to 61, one ctrl_clk chain on bit 62
-export SCAN_GROUPS := clk 54 61 ctrl_clk 62 62
+export SCAN_GROUPS := clk 54 63 ctrl_clk 64 64
 
 # placement
 export PLACE_DENSITY := 0.60

@@ -9,7 +9,7 @@ package dse_pkg;
   // scan chains per level, clk and ctrl_clk kept apart
   localparam int LANE_CHAINS = 12;
   localparam int FILTER_CHAINS = 6;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 10;
   localparam int CTRL_CHAINS = 1;
   localparam int SCAN_CHAINS = NUM_LANES * LANE_CHAINS + FILTER_CHAINS + TOP_CHAINS + CTRL_CHAINS;
 
