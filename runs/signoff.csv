@@ -1,6 +1,6 @@
 name,figure,value
 dse_filter,bench_decoded_bytes_per_cycle,32
-dse_filter,bench_index16_bytes_per_cycle,31.687
+dse_filter,bench_index16_bytes_per_cycle,32
 dse_filter,cell_area_um2,3764.75
 dse_filter,core_area_um2,7620.09
 dse_filter,die_area_um2,8144.39
@@ -8,7 +8,7 @@ dse_filter,excepted_endpoints,0
 dse_filter,exceptions,2
 dse_filter,hold_slack_ns,0.003516
 dse_filter,period_ns,0.943
-dse_filter,power_mw,43.8678
+dse_filter,power_mw,43.9271
 dse_filter,setup_slack_ns,0.002025
 dse_filter,synth_cells,26420
 dse_filter,timed_endpoints,22292
