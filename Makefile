@@ -191,7 +191,7 @@ ECO_LAST_NAME := $(if $(filter 2,$(ECO_ROUNDS)),eco2,eco)
 
 # routing repair: reroutes the nets that the last round's own markers name
 $(OUT)/stamps/repair: FORCE $(OUT)/$(ECO_LAST).odb
-	$(call stamp,repair,flow/repair.tcl $(OPEN_INPUTS) $(OUT)/$(ECO_LAST).odb $(OUT)/reports/$(ECO_LAST_NAME)_drc.rpt $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS REPAIR_ROUNDS REPAIR_ROUTE_ARGS)
+	$(call stamp,repair,flow/repair.tcl $(OPEN_INPUTS) $(OUT)/$(ECO_LAST).odb $(OUT)/reports/$(ECO_LAST_NAME)_drc.rpt $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS REPAIR_ROUNDS REPAIR_ROUTE_ARGS REPAIR_NETS)
 $(OUT)/14_repair.odb: $(OUT)/stamps/repair
 	$(call run,REPAIR_INPUT=$(ECO_LAST) REPAIR_MARKERS=$(ECO_LAST_NAME) $(OPENROAD) flow/repair.tcl,repair)
 

@@ -89,3 +89,6 @@ export ROUTE_ITERATIONS := 40
 # in that pass's top trial the stage rerouted the nets of 7 markers and left 4, all of the
 # kind that the global route's guides asked for (flow/edge_band.tcl)
 export REPAIR_ROUNDS := 2
+# full pass 13's ECO round left the port trim's delay net into one of g_entry[28]'s clock
+# branches open at the buffer's pin (sign-off's lvs and parasitics) without a router marker
+export REPAIR_NETS := port_trim_delay_3_net13840

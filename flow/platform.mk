@@ -134,6 +134,7 @@ export ROUTE_ITERATIONS := 64
 export REPAIR_ROUNDS := 0
 # further options of the repair stage's detailed routing
 export REPAIR_ROUTE_ARGS :=
+export REPAIR_NETS :=
 export ROUTE_SLEW_MARGIN := 25
 # setup margin of the threshold swap on the routed database: the filter's final stage read
 # +4.2 ps where sign-off, with the clock port's driving cell, read -1.3 ps (full pass 8)

@@ -86,6 +86,20 @@ if {$resume eq ""} {
   puts "repair: $count markers in $marker_file, nets: $nets"
   set summary [open $report w]
   puts $summary "input $repair_input.odb, $count markers in $::env(REPAIR_MARKERS)_drc.rpt"
+  # nets that sign-off found open, which the router reports no marker for
+  set named {}
+  foreach name $::env(REPAIR_NETS) {
+    if {[$block findNet $name] eq "NULL"} {
+      puts $summary "REPAIR_NETS: no net $name in this database, left out"
+    } else {
+      lappend named $name
+    }
+  }
+  if {[llength $named]} {
+    puts $summary "REPAIR_NETS: rerouting [join $named { }]"
+    set nets [lsort -unique [concat $nets [signal_nets $block $named]]]
+    incr count [llength $named]
+  }
   if {$count == 0 || $rounds == 0} {
     puts $summary [expr {$count == 0 ? "nothing to repair" : "repair is off (REPAIR_ROUNDS = 0): the markers stand"}]
     close $summary
