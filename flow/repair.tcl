@@ -80,6 +80,7 @@ proc signal_nets {block names} {
 }
 
 set report $out/reports/repair.txt
+set named {}
 if {$resume eq ""} {
   lassign [marker_nets $marker_file] count nets
   set nets [signal_nets $block $nets]
@@ -87,7 +88,6 @@ if {$resume eq ""} {
   set summary [open $report w]
   puts $summary "input $repair_input.odb, $count markers in $::env(REPAIR_MARKERS)_drc.rpt"
   # nets that sign-off found open, which the router reports no marker for
-  set named {}
   foreach name $::env(REPAIR_NETS) {
     if {[$block findNet $name] eq "NULL"} {
       puts $summary "REPAIR_NETS: no net $name in this database, left out"
@@ -152,6 +152,38 @@ foreach name $nets {
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+}
+# A named net may have no guides, which leaves it without wires after the router too: a net
+# that the ECO round's port trim adds before its incremental global route starts is never
+# marked changed there. Such a net gets guides on the lowest signal layers over the box of
+# its pins, widened by a routing cell on every side.
+if {$resume eq ""} {
+  set gcells [$block getGCellGrid]
+  set step [expr {[lindex [$gcells getGridX] 1] - [lindex [$gcells getGridX] 0]}]
+  foreach name $named {
+    set net [$block findNet $name]
+    if {[llength [$net getGuides]] > 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      lappend xs [$pin xMin] [$pin xMax]
+      lappend ys [$pin yMin] [$pin yMax]
+    }
+    set guide [odb::Rect]
+    $guide init [expr {[tcl::mathfunc::min {*}$xs] - $step}] [expr {[tcl::mathfunc::min {*}$ys] - $step}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $step}] [expr {[tcl::mathfunc::max {*}$ys] + $step}]
+    set layers {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 4} {
+        odb::dbGuide_create $net $layer $layer $guide 0
+        lappend layers [$layer getName]
+      }
+    }
+    puts $summary "REPAIR_NETS: $name had no guides; guides on $layers over [$guide xMin] [$guide yMin] [$guide xMax] [$guide yMax]"
   }
 }
 puts $summary "round $round, attempt $attempt: rerouting [llength $nets] nets: $nets"
