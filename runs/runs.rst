@@ -436,5 +436,35 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 1
      - not read
      - not read
+   * - full pass 13
+     - ``dse_filter``
+     - from synthesis on an empty build folder (machine replaced), RTL unchanged: route (0 violations, 32 min), ECO round, swap, GDS, views; SIGNOFF PASS
+     - +10.1 at global route, +8.3 final
+     - 0 final
+     - +4.8 at global route, +3.8 final
+     - 0
+     - 0
+     - 3,765 (sign-off)
+     - 65% (sign-off)
+   * - full pass 13
+     - ``dse_lane``
+     - from synthesis with the four-entry command queue: route to 0 violations (46 min), ECO round (42 min, 0 violations, one net left without wires), routing repair stage with named guides, swap, GDS, views; sign-off fails only on setup
+     - +9.1 at global route, -14.2 extracted, +2.4 final, -8.5 sign-off
+     - 0 at global route, -28.2 sign-off
+     - +5.2 at global route, -1.9 extracted, +6.2 final, +7.5 sign-off
+     - 0
+     - 0
+     - 8,895 (sign-off)
+     - 61% (sign-off)
+   * - full pass 13
+     - ``dse_top``
+     - against the partitions' final views, with four-beat data buffers and ten clk chains: placement, clock tree; stopped before global route
+     - +33.8 at placement, -3.2 after the tree
+     - 0 at placement, -14.3 after the tree
+     - +7.1 after the tree
+     - not run
+     - not run
+     - not read
+     - 80% with partitions at placement
 
-Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the twelve full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
+Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the thirteen full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.

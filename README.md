@@ -6,7 +6,7 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off; the filter signs off.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (on in the lane), a threshold swap on the routed database, fill and stream-out (runs/routing.rst). Full pass 12 built every level again from synthesis, since the machine that held the build folder was replaced once more. The filter gives full pass 9's figures again and ends in SIGNOFF PASS (27 checks, +2.0 ps setup, +3.5 ps hold; runs/signoff.rst). The lane routed to 0 violations and its ECO round, which now trims the port registers' clock branches and keeps threshold swaps in place, left one M2 short. A sign-off run on that round without the repair stage ended open on slack (-38.0 ps at SS into the link FIFO's entry gate clones from `lnk_first`, -2.9 ps hold at FF), electrical (19 pins up to 372 ps of slew at SS) and lvs (the short), so the round's repair, which estimates its changed nets on placement, gains almost nothing on the routed wires there. The top was built only in a trial folder against the partitions' global-route views. It routed with one marker at the filter's east edge, which the routing repair stage did not clear, and ended at -18.1 ps of setup on the register bus from `ctrl_clk` to `clk` and +2.6 ps of hold once its second round no longer split clock leaves below 70 ps. The top's sign-off figures stand from full pass 7 and full pass 9's partial run, and flat timing from full pass 7's top (-77.3 ps setup, -46.2 ps hold). RTL freeze is declared (doc/plan.rst), and five RTL changes have been made since, each for a failing run or report. `make signoff` has not run end to end, because a build from an empty folder takes longer than one session. The late change has not started.
+**Status: not signed off; the filter signs off, the lane is open on one setup path.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (on in the lane), a threshold swap on the routed database, fill and stream-out (runs/routing.rst). Full pass 13 carries three RTL mends, each with a testbench case that failed before it: in_ready no longer counts beats past a possible page end as free of data (cases overrun and overrun_drop in `test=stall`), each lane has four beats of data buffer at the top instead of two, which gives 32.000 bytes a cycle at the input bound (`test=index16`, 31.662 before), and the lane's command queue has four entries, which removes the four-cycle bubble at a page change into a long literal run (case bubbles in `test=index16`). The top now has ten `clk` scan chains (65 in all), since its registers no longer fit eight. The machine was replaced once more, so full pass 13 built the partitions from synthesis. The filter ends in SIGNOFF PASS (27 checks, +2.0 ps setup, +3.5 ps hold; runs/signoff.rst). The lane routed to 0 violations, its ECO round left one net without wires, which the routing repair stage now routes from named guides, and its sign-off then passes every check but slack, at -8.5 ps of setup at SS from `lnk_first` into a link FIFO entry gate clone (7 endpoints). That path depends on the clock port's driving cell, which sign-off adds and the flow's ECO round leaves out. The top was built against the partitions' final views to its clock tree (-3.2 ps setup, +7.1 ps hold) and has not been routed on the current RTL, so its sign-off figures stand from full pass 7 and full pass 9's partial run, and flat timing from full pass 7's top (-77.3 ps setup, -46.2 ps hold). RTL freeze is declared (doc/plan.rst), and eight RTL changes have been made since, each for a failing run or report. `make signoff` has not run end to end, because a build from an empty folder takes longer than one session. The late change has not started.
 
 ## Targets and results
 
@@ -14,29 +14,29 @@ Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 9 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | lane -0.6 ps at sign-off (full pass 9, 1 of 20,922 endpoints); filter +2.0 ps at sign-off (full pass 9; +15.5 ps in full pass 8); top -8.0 ps at sign-off (full pass 7, one register read path); flat -77.3 ps (full pass 7's top with the filter of full pass 8) | full passes 7, 8 and 9 |
-| hold at SS and FF | no violation | lane +4.2 ps at sign-off (full pass 9); filter +3.5 ps at FF at sign-off (full pass 9); top -1.4 ps at FF at sign-off (full pass 7, 9 scan inputs); flat -46.2 ps at SS and -25.5 ps at FF (the filter's slot outputs into the top's output skid buffer) | full passes 7, 8 and 9 |
+| core clock at SS, 0.63 V, 100 C | 943 ps | lane -8.5 ps at sign-off (full pass 13, 7 of 21,769 endpoints); filter +2.0 ps at sign-off (full pass 13); top -8.0 ps at sign-off (full pass 7, one register read path), -3.2 ps after the clock tree on the current RTL (full pass 13); flat -77.3 ps (full pass 7's top with the filter of full pass 8) | full passes 7 and 13 |
+| hold at SS and FF | no violation | lane +7.5 ps at sign-off (full pass 13); filter +3.5 ps at FF at sign-off (full pass 13); top -1.4 ps at FF at sign-off (full pass 7, 9 scan inputs); flat -46.2 ps at SS and -25.5 ps at FF (the filter's slot outputs into the top's output skid buffer) | full passes 7, 8 and 13 |
 | control clock | 1,886 ps, synchronous | constrained; top `ctrl_clk` paths +240 ps at placement | placement 2 |
 | stream budgets | 330 ps in and out | in SDC; early sign-off passes | CI |
 | AXI4-Lite and `irq` budgets | 1,040 ps | in SDC; early sign-off passes | CI |
-| sustained throughput | 32 bytes a cycle | 32.000 (`test=workload`) | bench |
-| throughput at the input bound | full rate to 256 beats a page | 31.687 at 255 beats, full rate to 242 (`test=index16`) | bench, open |
+| sustained throughput | 32 bytes a cycle | 32.000 over the middle 90% of the row words (`test=workload`, which fails below 32) | bench |
+| throughput at the input bound | full rate to 256 beats a page | 32.000 on 48 pages of 255 and 256 beats with 16 blocks and 256 beats with 11 (`test=index16`, which fails below 32); no cycle lost at a page change into a 6,600-literal run (case bubbles) | bench |
 | filter decision | at most 9 cycles | 8 cycles, checked by an RTL assertion | bench |
 | starting utilization | lane 52%, filter 54% | 52.0%, 54.0% at floorplan (55%, 57% placed) | placement 2 |
 | channels between partitions | at most 12 um | 10.8 um | placement 2 |
 | SLVT share | at most 35% of cells | lane 976 of 52,937 cells (1.8%) and filter 127 of 23,672 (0.5%) in the final databases of full pass 9, top 527 of 28,152 (1.9%) in full pass 7's; 11 cells or fewer per level at placement | full passes 7 and 9, placement 2 |
-| static IR drop | 1% per partition, 2% at the top | lane 0.28% and filter 0.29% at sign-off (full pass 9); top 1.92% VSS at `u_lane1`'s supply pin and 1.66% VDD at `u_lane3`'s at sign-off, with the bumps as sources (full pass 7); full pass 9's top run: 14.06% VDD at `u_filter`, whose M8 stripes did not reach its bump straps, and 1.85% VDD and 1.93% VSS on a copy with the stripes redrawn as the grid stage now draws them | full passes 7, 9 and 10 |
-| scan chains | at most 1,000 flip-flops, every chain shifts | longest 814 (lane), 842 (filter), 856 (top); shift simulation passes on the final netlists of the lane and the filter of full pass 9 and on the top's of full pass 6 (with the lane's of full pass 2 and the filter's of full pass 1) | full passes 6 and 9 |
-| planned cells | lane 20,000, filter 22,000, top 12,000 | 41,304, 17,365 (six terms), 16,949 after synthesis, without the load buffers that the flow removes | runs/synthesis.rst |
-| mutants caught | 26 of 30, 14 of 20 | top 27 and 19, lane 29 and 16, filter 28 and 19 | CI |
+| static IR drop | 1% per partition, 2% at the top | lane 0.25% and filter 0.29% at sign-off (full pass 13); top 1.92% VSS at `u_lane1`'s supply pin and 1.66% VDD at `u_lane3`'s at sign-off, with the bumps as sources (full pass 7); full pass 9's top run: 14.06% VDD at `u_filter`, whose M8 stripes did not reach its bump straps, and 1.85% VDD and 1.93% VSS on a copy with the stripes redrawn as the grid stage now draws them | full passes 7, 9, 10 and 13 |
+| scan chains | at most 1,000 flip-flops, every chain shifts | longest 848 (lane), 842 (filter), 935 (top, placement of full pass 13); shift simulation passes on the final netlists of the lane and the filter of full pass 13 and on the top's of full pass 6 (with the lane's of full pass 2 and the filter's of full pass 1) | full passes 6 and 13 |
+| planned cells | lane 20,000, filter 22,000, top 12,000 | 42,812, 17,376 (six terms), 21,524 after synthesis, without the load buffers that the flow removes (full pass 13) | runs/synthesis.rst |
+| mutants caught | 26 of 30, 14 of 20 | top 26 and 19, lane 29 and 16, filter 29 and 19 (full pass 13) | CI |
 | one target latency for every `clk` register | partition registers at the top's mean | flat timing on the final layouts: top registers +45.7 ps from the mean of all `clk` registers at SS (limit 47), port registers within 35.0 ps of their mean (limit 47); at the top's sign-off, port skew 72.1 ps on `clk` at 27 of 575 port registers | full pass 7 |
-| sign-off at every level | SIGNOFF PASS | lane SIGNOFF OPEN (full pass 9; slack -0.6 ps, electrical 9 pins, clocks port skew 81.5 ps; drc, lvs, equiv, routing, ir and 19 more pass); filter SIGNOFF PASS (full pass 9, 27 checks); top SIGNOFF FAIL (full pass 7: slack -8.0 ps; routing, clocks, electrical and levels open; ir passes in a run of its own; drc and record not run) | full passes 7 and 9 |
+| sign-off at every level | SIGNOFF PASS | lane: every check but slack passes (full pass 13; setup -8.5 ps, the only open item); filter SIGNOFF PASS (full pass 13, 27 checks); top SIGNOFF FAIL (full pass 7: slack -8.0 ps; routing, clocks, electrical and levels open; ir passes in a run of its own; drc and record not run), not run on the current RTL | full passes 7 and 13 |
 | flat timing across both levels | a figure | FAIL: setup -77.3 ps and hold -46.2 ps at SS, hold -25.5 ps at FF (top of full pass 7 with the lane's pass 2 and the filter's pass 8 netlists; with the filter's pass 1 netlist -12.3 ps and -12.7 ps) | full passes 7 and 8 |
-| coverage | 90% of lines and branches | top 98.9% and 98.5%, lane 98.1% and 97.3%, filter 100% and 100% | CI |
+| coverage | 90% of lines and branches | top 99.0% and 98.5%, lane 98.1% and 97.3%, filter 100% and 100% (full pass 13) | CI |
 
-The sign-off command (`signoff`, installed on the machine) is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The project's own checks in scripts/ cover what it does not measure. The four-state reset simulation passes on the RTL. Scan shift has passed on the final netlists of every level, the layout checks (utilization, channels, SLVT share, macro clocks) pass on the final databases, and flat timing fails on the link words into lane 1's FIFO and on hold from the filter's slot outputs (runs/signoff.rst).
+The sign-off command (`signoff`, installed on the machine) is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The project's own checks in scripts/ cover what it does not measure. The four-state reset simulation passes on the RTL of full pass 13. Scan shift passes on the final netlists of the lane and the filter of full pass 13 and passed on the top's of full pass 6. The layout checks (utilization, channels, SLVT share, macro clocks) passed on the partitions of full pass 9 and the top of full pass 7, and flat timing, last run in full pass 8, fails on the link words into lane 1's FIFO and on hold from the filter's slot outputs (runs/signoff.rst). Neither has run on full pass 13.
 
-Sign-off's size check counts synthesized cells. The lane's sign-off run of full pass 9 synthesized 58,271 cells (runs/signoff.csv), 1.46 times the 40,000 cells of its limits against the 1.5 times that sign-off allows, mostly because of the 32-word link FIFO that a 16-block index needs. Nothing was padded or cut. Open items stand in signoff/pending.
+Sign-off's size check counts synthesized cells. The lane's sign-off run of full pass 13 synthesized 59,177 cells (runs/signoff.csv), 1.48 times the 40,000 cells of its limits against the 1.5 times that sign-off allows, mostly because of the 32-word link FIFO that a 16-block index needs. The top's own logic is 34,871 cells after synthesis, 1.45 times its 24,000. Nothing was padded or cut. Open items stand in signoff/pending.
 
 ## Building
 
