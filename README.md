@@ -44,7 +44,7 @@ The project needs the installed tools: `signoff` (the project's sign-off), Yosys
 
 | command | result |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at every level, the lane's flow through global placement with its checks, early sign-off of every level, and the floorplan and scan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at every level, the lane's flow through global placement with its checks, early sign-off of every level, the floorplan and scan check, and the global-placement stage's `check_setup` parse on a design with one unconstrained output (`make setup-check-test`) |
 | `make signoff` | every level to GDS and views, the sign-off command at every level (partitions first), and the project's own checks: scan shift through every chain, four-state reset simulation, layout checks and flat timing |
 | `make NAME-STAGE` | one stage of one level (`synth`, `scan`, `floorplan`, `macros`, `pins`, `pdn`, `global`, `place`, `cts`, `grt`, `route`, `eco`, `repair`, `final`, `gds`, `abstract`, `ir`, `image`, `check`) |
 | `make` | every level to GDS, the partitions' views and the layout pictures |
