@@ -6,7 +6,7 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off; the filter signs off, the lane is open on one setup path.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (on in the lane), a threshold swap on the routed database, fill and stream-out (runs/routing.rst). Full pass 13 carries three RTL mends, each with a testbench case that failed before it: in_ready no longer counts beats past a possible page end as free of data (cases overrun and overrun_drop in `test=stall`), each lane has four beats of data buffer at the top instead of two, which gives 32.000 bytes a cycle at the input bound (`test=index16`, 31.662 before), and the lane's command queue has four entries, which removes the four-cycle bubble at a page change into a long literal run (case bubbles in `test=index16`). The top now has ten `clk` scan chains (65 in all), since its registers no longer fit eight. The machine was replaced once more, so full pass 13 built the partitions from synthesis. The filter ends in SIGNOFF PASS (27 checks, +2.0 ps setup, +3.5 ps hold; runs/signoff.rst). The lane routed to 0 violations, its ECO round left one net without wires, which the routing repair stage now routes from named guides, and its sign-off then passes every check but slack, at -8.5 ps of setup at SS from `lnk_first` into a link FIFO entry gate clone (7 endpoints). That path depends on the clock port's driving cell, which sign-off adds and the flow's ECO round leaves out. The top was built against the partitions' final views to its clock tree (-3.2 ps setup, +7.1 ps hold) and has not been routed on the current RTL, so its sign-off figures stand from full pass 7 and full pass 9's partial run, and flat timing from full pass 7's top (-77.3 ps setup, -46.2 ps hold). RTL freeze is declared (doc/plan.rst), and eight RTL changes have been made since, each for a failing run or report. `make signoff` has not run end to end, because a build from an empty folder takes longer than one session. The late change has not started.
+**Status: not signed off; the filter signs off, the lane is open on one setup path.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (on in the lane), a threshold swap on the routed database, fill and stream-out (runs/routing.rst). Full pass 13 carries three RTL mends, each with a testbench case that failed before it: in_ready no longer counts beats past a possible page end as free of data (cases overrun and overrun_drop in `test=stall`), each lane has four beats of data buffer at the top instead of two, which gives 32.000 bytes a cycle at the input bound (`test=index16`, 31.662 before), and the lane's command queue has four entries, which removes the four-cycle bubble at a page change into a long literal run (case bubbles in `test=index16`). The top now has ten `clk` scan chains (65 in all), since its registers no longer fit eight. The machine was replaced once more, so full pass 13 built the partitions from synthesis. The filter ends in SIGNOFF PASS (27 checks, +2.0 ps setup, +3.5 ps hold; runs/signoff.rst). The lane routed to 0 violations, its ECO round left one net without wires, which the routing repair stage now routes from named guides, and its sign-off then ends in SIGNOFF OPEN with 26 checks passed and slack open at -8.5 ps of setup at SS from `lnk_first` into a link FIFO entry gate clone (7 endpoints). That path depends on the clock port's driving cell, which sign-off adds and the flow's ECO round leaves out. The top was built against the partitions' final views to its clock tree (-3.2 ps setup, +7.1 ps hold) and has not been routed on the current RTL, so its sign-off figures stand from full pass 7 and full pass 9's partial run, and flat timing from full pass 7's top (-77.3 ps setup, -46.2 ps hold). RTL freeze is declared (doc/plan.rst), and eight RTL changes have been made since, each for a failing run or report. `make signoff` has not run end to end, because a build from an empty folder takes longer than one session. The late change has not started.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 9 
 | planned cells | lane 20,000, filter 22,000, top 12,000 | 42,812, 17,376 (six terms), 21,524 after synthesis, without the load buffers that the flow removes (full pass 13) | runs/synthesis.rst |
 | mutants caught | 26 of 30, 14 of 20 | top 26 and 19, lane 29 and 16, filter 29 and 19 (full pass 13) | CI |
 | one target latency for every `clk` register | partition registers at the top's mean | flat timing on the final layouts: top registers +45.7 ps from the mean of all `clk` registers at SS (limit 47), port registers within 35.0 ps of their mean (limit 47); at the top's sign-off, port skew 72.1 ps on `clk` at 27 of 575 port registers | full pass 7 |
-| sign-off at every level | SIGNOFF PASS | lane: every check but slack passes (full pass 13; setup -8.5 ps, the only open item); filter SIGNOFF PASS (full pass 13, 27 checks); top SIGNOFF FAIL (full pass 7: slack -8.0 ps; routing, clocks, electrical and levels open; ir passes in a run of its own; drc and record not run), not run on the current RTL | full passes 7 and 13 |
+| sign-off at every level | SIGNOFF PASS | lane SIGNOFF OPEN (full pass 13; 26 checks pass, slack open on setup -8.5 ps alone); filter SIGNOFF PASS (full pass 13, 27 checks); top SIGNOFF FAIL (full pass 7: slack -8.0 ps; routing, clocks, electrical and levels open; ir passes in a run of its own; drc and record not run), not run on the current RTL | full passes 7 and 13 |
 | flat timing across both levels | a figure | FAIL: setup -77.3 ps and hold -46.2 ps at SS, hold -25.5 ps at FF (top of full pass 7 with the lane's pass 2 and the filter's pass 8 netlists; with the filter's pass 1 netlist -12.3 ps and -12.7 ps) | full passes 7 and 8 |
 | coverage | 90% of lines and branches | top 99.0% and 98.5%, lane 98.1% and 97.3%, filter 100% and 100% (full pass 13) | CI |
 
