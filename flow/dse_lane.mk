@@ -89,6 +89,8 @@ export ROUTE_ITERATIONS := 40
 # in that pass's top trial the stage rerouted the nets of 7 markers and left 4, all of the
 # kind that the global route's guides asked for (flow/edge_band.tcl)
 export REPAIR_ROUNDS := 2
-# full pass 13's ECO round left the port trim's delay net into one of g_entry[28]'s clock
-# branches open at the buffer's pin (sign-off's lvs and parasitics) without a router marker
-export REPAIR_NETS := port_trim_delay_3_net13840
+# no named nets: full pass 13's ECO round, which ran the port trim before the incremental
+# global route started, left a delay net of the port trim (port_trim_delay_3_net13840) with
+# no guides and no wires, and this setting named it until the ECO round took the trim
+# behind that start
+export REPAIR_NETS :=

@@ -1,6 +1,10 @@
 set repair_corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
 
+# timed as sign-off times the level, with the clock port's driving cell where the SDC has
+# one (full pass 13: the lane's round, timed without it, left -8.5 ps at sign-off)
+set ::env(SIGNOFF_MODE) func
+
 # a round reads a routed database and its extraction; the second round reads the first's
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "11_route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "12_eco"}]
@@ -128,6 +132,24 @@ foreach net [$block getNets] {
   }
 }
 
+# the top's layers as in the global route stage
+if {$::env(ROUTE_SHADOW_LAYER) ne ""} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_SHADOW_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(ROUTE_SHADOW_LAYER)
+  foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_global_routing_layer_adjustment $::env(ROUTE_SHADOW_LAYER) 1.0
+}
+source $::env(FLOW_DIR)/edge_band.tcl
+edge_band_apply
+
+# repair on the extracted wires
+source $::env(FLOW_DIR)/grt_overflow.tcl
+global_route -start_incremental {*}[grt_flags]
+# the side trim and the port trim come after the incremental route has started, so that
+# the nets that they add get guides (full pass 13: a port trim ahead of it left a delay
+# net of the lane with neither guides nor wires)
 # clock sides again, on the extracted wires
 # the tree stage aligns the two sides of the divider on placement estimates, and routing can
 # turn the order round (full pass 7: the west side 20 ps early at placement got a delay
@@ -225,21 +247,6 @@ if {[info exists ::env(PORT_TRIM_ROUND)] && $::env(PORT_TRIM_ROUND) eq $eco_name
   puts "port trim: $removed delay buffers removed, $sized clock gates sized up, $delayed delay buffers added"
 }
 
-# the top's layers as in the global route stage
-if {$::env(ROUTE_SHADOW_LAYER) ne ""} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_SHADOW_LAYER) \
-    -clock $::env(MIN_CLOCK_LAYER)-$::env(ROUTE_SHADOW_LAYER)
-  foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  set_global_routing_layer_adjustment $::env(ROUTE_SHADOW_LAYER) 1.0
-}
-source $::env(FLOW_DIR)/edge_band.tcl
-edge_band_apply
-
-# repair on the extracted wires
-source $::env(FLOW_DIR)/grt_overflow.tcl
-global_route -start_incremental {*}[grt_flags]
 # the tree's clock gate clones load scan_en, which repair leaves alone under case analysis
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 {*}$::env(ROUTE_WIRE_LIMIT)
