@@ -57,9 +57,12 @@ export ROUTE_HOLD_MARGIN_PS := 5
 # which also trimmed the port registers' clock branches (flow/port_trim.tcl), ended with two
 # 3 nm M3 shorts between net11218 and VDD that sign-off's lvs reads as a short, and with 16
 # pins over the slew limit at SS where its first round's wires had one: its repair estimates
-# the nets it changes on placement, which put a 338 ps pin under the limit. The lane runs one round until a second one routes
-# clean and repairs on wires it can trust.
-export ECO_ROUNDS := 1
+# the nets it changes on placement, which put a 338 ps pin under the limit. Full pass 14's
+# first round, timed with the clock port's driver, read +5.7 ps after its repair on the
+# enables of the link entry gate clones from lnk_first, and -13.6 ps once those nets were
+# routed, with seven scan_en pins over the slew limit, so a second round repairs on the
+# first one's extracted wires
+export ECO_ROUNDS := 2
 
 # port-register clock trim in that round (flow/port_trim.tcl): port skew read 81.5 ps (full
 # pass 9) and 85.2 ps (full pass 10) at SS against 5% of the period, 47.2 ps. In full pass
