@@ -171,7 +171,7 @@ $(OUT)/11_route.spef: $(OUT)/stamps/extract
 	$(call run,$(OPENROAD) flow/extract.tcl,extract)
 
 $(OUT)/stamps/eco: FORCE $(OUT)/11_route.odb $(OUT)/11_route.spef
-	$(call stamp,eco,flow/eco.tcl flow/grt_overflow.tcl flow/edge_band.tcl flow/clock_split.tcl flow/port_trim.tcl flow/keepout.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/11_route.odb $(OUT)/11_route.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REROUTE ECO_KEEP_FLAVOUR ECO_SIZING_CELLS ECO_CLOCK_SLEW_PS PORT_TRIM_ROUND PORT_TRIM_PS PORT_TRIM_SKIP CLOCK_PERIOD_PS ROUTE_KEEPOUT ECO_ROUTE_ITERATIONS)
+	$(call stamp,eco,flow/eco.tcl flow/grt_overflow.tcl flow/edge_band.tcl flow/clock_split.tcl flow/port_trim.tcl flow/keepout.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/11_route.odb $(OUT)/11_route.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REROUTE ECO_KEEP_FLAVOUR ECO_CLOCK_DRIVER ECO_SIZING_CELLS ECO_CLOCK_SLEW_PS PORT_TRIM_ROUND PORT_TRIM_PS PORT_TRIM_SKIP CLOCK_PERIOD_PS ROUTE_KEEPOUT ECO_ROUTE_ITERATIONS)
 $(OUT)/12_eco.odb: $(OUT)/stamps/eco
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 
@@ -182,7 +182,7 @@ $(OUT)/12_eco.spef: $(OUT)/stamps/extract2
 	$(call run,EXTRACT_INPUT=12_eco $(OPENROAD) flow/extract.tcl,extract2)
 
 $(OUT)/stamps/eco2: FORCE $(OUT)/12_eco.odb $(OUT)/12_eco.spef
-	$(call stamp,eco2,flow/eco.tcl flow/grt_overflow.tcl flow/edge_band.tcl flow/clock_split.tcl flow/port_trim.tcl flow/keepout.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/12_eco.odb $(OUT)/12_eco.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REROUTE ECO_KEEP_FLAVOUR ECO_SIZING_CELLS ECO_CLOCK_SLEW_PS PORT_TRIM_ROUND PORT_TRIM_PS PORT_TRIM_SKIP CLOCK_PERIOD_PS ROUTE_KEEPOUT ECO_ROUTE_ITERATIONS)
+	$(call stamp,eco2,flow/eco.tcl flow/grt_overflow.tcl flow/edge_band.tcl flow/clock_split.tcl flow/port_trim.tcl flow/keepout.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/12_eco.odb $(OUT)/12_eco.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REROUTE ECO_KEEP_FLAVOUR ECO_CLOCK_DRIVER ECO_SIZING_CELLS ECO_CLOCK_SLEW_PS PORT_TRIM_ROUND PORT_TRIM_PS PORT_TRIM_SKIP CLOCK_PERIOD_PS ROUTE_KEEPOUT ECO_ROUTE_ITERATIONS)
 $(OUT)/13_eco2.odb: $(OUT)/stamps/eco2
 	$(call run,ECO_INPUT=12_eco ECO_OUTPUT=13_eco2 ECO_NAME=eco2 $(OPENROAD) flow/eco.tcl,eco2)
 

@@ -66,7 +66,8 @@ export ECO_HOLD_MARGIN_PS := 10
 # swap stage cannot take it back; the round it replaced signed off at +2.0 ps, and the
 # filter's router converges in 12 iterations either way
 export ECO_KEEP_FLAVOUR := 0
-# two ECO rounds: full pass 14's first round, timed with the clock port's driver, repaired
-# the key select broadcast from cfg_key_sel[0] to +31 ps on placement estimates, and its
-# routed wires read -3.7 ps with that driver, so a second round repairs on them
-export ECO_ROUNDS := 2
+# one ECO round, timed without the clock port's driving cell: the rounds timed with it left
+# the key select broadcast from cfg_key_sel[0] at -3.7 ps after one round (full pass 14) and
+# at -32.6 ps after two (full pass 15), with the driver, where full pass 13's round without
+# it signed off at +2.0 ps. Sign-off and the swap stage still time the filter with it.
+export ECO_CLOCK_DRIVER := 0

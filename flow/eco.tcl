@@ -1,9 +1,10 @@
 set repair_corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
 
-# timed as sign-off times the level, with the clock port's driving cell where the SDC has
-# one (full pass 13: the lane's round, timed without it, left -8.5 ps at sign-off)
-set ::env(SIGNOFF_MODE) func
+# timed as sign-off times the level, with the clock port's driving cell where the SDC has one
+if {$::env(ECO_CLOCK_DRIVER)} {
+  set ::env(SIGNOFF_MODE) func
+}
 
 # a round reads a routed database and its extraction; the second round reads the first's
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "11_route"}]

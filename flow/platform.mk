@@ -123,6 +123,10 @@ export ECO_SETUP_MARGIN_PS := 30
 export ECO_HOLD_MARGIN_PS := 20
 # ECO rounds on extracted wires before fill (1 or 2)
 export ECO_ROUNDS := 1
+# the rounds time the level with the clock port's driving cell that sign-off adds (1) or
+# without it (0); full pass 13's lane, repaired without it, read +2.4 ps in the flow and
+# -8.5 ps at sign-off
+export ECO_CLOCK_DRIVER := 1
 
 # routing and fill
 export ROUTE_ADJUSTMENT := M2-M6 0.15
