@@ -432,7 +432,7 @@ The reference model (model/) builds pages from rows, compresses them with its ow
    * - ``test=offsets``
      - every offset from 1 to 16 at every start byte, at page starts and inside pages, long offsets up to 8,192, length extensions at every token position, and the zero mask with offsets 1 to 16 at a page start after a page of nonzero data and matches before the page start
    * - ``test=rows``
-     - rows of 32, 40, 136 and 256 bytes, fields of every width and signedness, every operator and table patterns, then rows that each differ from a passing row head in one bit, so that every bit of every lane's row head decides a term
+     - rows of 32, 40, 136 and 256 bytes, fields of every width and signedness, every operator and table patterns, then rows that each differ from a passing row head in one bit, so that every bit of every lane's row head decides a term, then case ``pauses``, in which each lane's input stops inside a block until its output settles, failing when fewer row words have left than the input already received decodes to
    * - ``test=drop``
      - key drop with signed and unsigned ranges across zero, every operator, pages with all blocks dropped and the blocks-dropped count
    * - ``test=malformed``

@@ -292,10 +292,12 @@ class OpenedPage:
         self.dropped = 0
         self.malformed = False
         self.findings = []
+        self.closed = False
 
 
-def header_unit(lane, beats, config):
-    """Pages that a lane context opens from its beats, with their link blocks and header findings."""
+def header_unit(lane, beats, config, keep_open=False):
+    """Pages that a lane context opens from its beats, with their link blocks and header findings.
+    With keep_open, a page still open after the last beat comes last, without findings."""
     pages = []
     state = "idle"
     page = None
@@ -343,10 +345,13 @@ def header_unit(lane, beats, config):
             _close(page, config)
             pages.append(page)
             state = "idle"
+    if keep_open and state == "page":
+        pages.append(page)
     return pages
 
 
 def _close(page, config):
+    page.closed = True
     expected = 1 + page.count + sum(ceil_div(entry[0], BEAT_BYTES) for entry in page.index)
     if page.page_len != BEAT_BYTES * page.beats:
         page.findings.append("page length")
@@ -397,6 +402,42 @@ def lane_decode(page, config):
         window = window[:PAGE_BYTES]
     words = [window[start:start + 8] for start in range(0, len(window), 8)]
     return words, findings
+
+
+def open_page_words(page):
+    """Whole words of an open page that the lane must emit without more input: every block before
+    the newest one, and the whole sequences of the newest. A block that ends with the input may keep
+    its last word until the next block or the page end shows."""
+    window = []
+    for position, (number, compressed, dec_len) in enumerate(page.link_blocks):
+        clen = page.index[number][0]
+        if position < len(page.link_blocks) - 1:
+            sequences, _ = lz4.parse(bytes(compressed))
+            decoded, _ = lz4.expand(sequences, window)
+            emitted = decoded[:dec_len] + [0] * (dec_len - len(decoded))
+            emitted += [None] * (-len(emitted) % 8)
+            window += emitted
+            continue
+        sequences, truncated = lz4.parse(bytes(compressed))
+        whole = len(compressed) == clen and not truncated
+        if not whole:
+            sequences = [sequence for sequence in sequences if sequence.offset is not None]
+        decoded, _ = lz4.expand(sequences, window)
+        decoded = decoded[:dec_len]
+        window += decoded[:len(decoded) - len(decoded) % 8]
+        if whole and len(window) >= 8:
+            window = window[:-8]
+    return [window[start:start + 8] for start in range(0, len(window), 8)]
+
+
+def settled_words(lane, beats, config):
+    """Row words of a lane that have left once its input stops after these beats, when the output
+    is never held: all rows of the pages that ended and the passing whole rows of the open page."""
+    count = 0
+    for page in header_unit(lane, beats, config, keep_open=True):
+        words = lane_decode(page, config)[0] if page.closed else open_page_words(page)
+        count += len(filter_page(words, config))
+    return count
 
 
 # filter

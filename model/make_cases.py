@@ -71,14 +71,17 @@ class Phase:
         self.name = name
         self.config = config
         self.lanes = [[] for _ in range(model.NUM_LANES)]
+        self.pauses = [[] for _ in range(model.NUM_LANES)]
         self.pages = []
 
-    def add(self, lane, page_or_beats):
+    def add(self, lane, page_or_beats, pauses=()):
+        """pauses: beats of the page after which the lane's input stops until its output settles."""
         beats = page_or_beats
         if isinstance(page_or_beats, Page):
             self.pages.append(page_or_beats)
             beats = page_or_beats.beats()
         self.lanes[lane].append(beats)
+        self.pauses[lane].append(sorted(set(pauses)))
 
     def stream(self):
         """Beats in round order: every lane's first page, then every lane's second, and so on."""
@@ -87,7 +90,19 @@ class Phase:
         for number in range(rounds):
             for lane in range(model.NUM_LANES):
                 if number < len(self.lanes[lane]):
-                    out += [(lane, data, last) for data, last in self.lanes[lane][number]]
+                    pauses = self.pauses[lane][number]
+                    out += [(lane, data, last, beat in pauses) for beat, (data, last) in enumerate(self.lanes[lane][number])]
+        return out
+
+    def settled(self):
+        """For each pause, in stream order of its lane: (lane, row words that have left by then)."""
+        out = []
+        for lane in range(model.NUM_LANES):
+            before = []
+            for beats, pauses in zip(self.lanes[lane], self.pauses[lane]):
+                for beat in pauses:
+                    out.append((lane, model.settled_words(lane, before + beats[:beat + 1], self.config)))
+                before += beats
         return out
 
     def expected(self):
@@ -101,8 +116,8 @@ class Phase:
         stream = self.stream()
         results = self.expected()
         lines = [f"{len(stream):066x}"]
-        for lane, data, last in stream:
-            lines.append(f"{(int(last) << 2) | lane:02x}" + data[::-1].hex())
+        for lane, data, last, pause in stream:
+            lines.append(f"{(int(pause) << 3) | (int(last) << 2) | lane:02x}" + data[::-1].hex())
         write_case(f"{self.name}.in.hex", lines)
         entries = []
         for lane, result in enumerate(results):
@@ -112,6 +127,8 @@ class Phase:
                 entries.append((lane << 72) | (care << 64) | value)
             for status, words in result.statuses:
                 entries.append((1 << 75) | (lane << 72) | (0xFF << 64) | (words << 32) | status)
+        for lane, words in self.settled():
+            entries.append((1 << 76) | (lane << 72) | words)
         lines = [f"{len(entries):020x}"] + [f"{entry:020x}" for entry in entries]
         write_case(f"{self.name}.out.hex", lines)
         writes = self.config.writes()
@@ -683,6 +700,12 @@ def blocks_phase(rng):
     return phase
 
 
+
+
+
+
+
+
 def other_phases(rng):
     out = []
     config = Config(row_len=48, terms=row_terms(rng, 2), table=random_table(rng, 0.5))
@@ -753,6 +776,10 @@ def overrun_phases(rng):
     return out
 
 
+
+
+
+
 def bubble_phases(rng):
     """One lane at full speed: a page of long literal runs ending in a short block, then a page
     that opens with a run of 6,600 literals. The lane must emit a word in every cycle."""
@@ -773,6 +800,29 @@ def bubble_phases(rng):
     for page in phase.pages:
         for block in page.blocks:
             assert all(sequence.decoded_len() >= 8 for sequence in block.sequences)
+    return [phase]
+
+
+def pause_phases(rng):
+    """Each lane's input stops inside a block, at row ends and in the middle of rows of 256 bytes,
+    until its output settles. Every sequence is 5 literals and an 11-byte match in 8 bytes, so each
+    data beat holds four whole sequences and 64 decoded bytes."""
+    phase = Phase("pauses", Config(row_len=256))
+    for lane in range(model.NUM_LANES):
+        sequences = []
+        position = 0
+        for _ in range(255):
+            position += 5
+            offset = rng.choice([rng.randrange(1, min(position, 15) + 1), rng.randrange(1, position + 1)])
+            sequences.append(lz4.Sequence(random_bytes(rng, 5), offset, 11))
+            position += 11
+        sequences.append(lz4.Sequence(random_bytes(rng, 16)))
+        page = Page(0xE00 + lane, [Block(sequences=sequences)])
+        # a row of 256 bytes ends at every fourth data beat
+        data_start = 1 + len(page.blocks)
+        mid_rows = [4 * row + 1 + (row + lane) % 3 for row in range(16)]
+        row_ends = [4 * row for row in (1, 6, 11, 15)]
+        phase.add(lane, page, pauses=[data_start + beat - 1 for beat in mid_rows + row_ends])
     return [phase]
 
 
@@ -822,6 +872,7 @@ def main():
     phases += [lengths_phase(random.Random(7)), blocks_phase(random.Random(8))]
     phases += fields_phases(random.Random(9))
     phases += overrun_phases(random.Random(21)) + bubble_phases(random.Random(22))
+    phases += pause_phases(random.Random(23))
     for phase in phases:
         print(phase.summary(phase.write()))
     for old in CASES.glob("*.hex"):

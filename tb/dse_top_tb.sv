@@ -172,6 +172,13 @@ module dse_top_tb;
   logic [63:0] expected_status [4][$];
   int words_seen [4];
   int lane_total [4];
+  int expected_settled [4][$];
+
+  // lanes whose input stops at a marked beat until their output settles
+  localparam int PAUSE_QUIET = 200;
+  bit lane_paused [4];
+  int pause_quiet [4];
+  int pause_words [4];
 
   // input stream, driven at the falling edge from the registered in_ready
   bit drive_on = 1'b0;
@@ -185,12 +192,13 @@ module dse_top_tb;
     bit found;
     found = 1'b0;
     lane = 0;
-    if (drive_on && offer_lane >= 0 && lane_beats[offer_lane].size() > 0) begin
+    if (drive_on && offer_lane >= 0 && lane_beats[offer_lane].size() > 0 && !lane_paused[offer_lane]) begin
       found = 1'b1;
       lane = offer_lane;
     end else if (drive_on && !(input_gaps && random32() % 3 == 0)) begin
       for (int step = 0; step < 4; step++) begin
-        if (!found && in_ready[(round_robin + step) % 4] && lane_beats[(round_robin + step) % 4].size() > 0) begin
+        if (!found && in_ready[(round_robin + step) % 4] && lane_beats[(round_robin + step) % 4].size() > 0
+            && !lane_paused[(round_robin + step) % 4]) begin
           found = 1'b1;
           lane = (round_robin + step) % 4;
         end
@@ -202,6 +210,11 @@ module dse_top_tb;
       in_data = in_mem[lane_beats[lane][0]][255:0];
       in_last = in_mem[lane_beats[lane][0]][258];
       if (in_ready[lane]) begin
+        if (in_mem[lane_beats[lane][0]][259]) begin
+          lane_paused[lane] = 1'b1;
+          pause_quiet[lane] = 0;
+          pause_words[lane] = words_seen[lane];
+        end
         void'(lane_beats[lane].pop_front());
         round_robin = (lane + 1) % 4;
         beats_sent++;
@@ -215,6 +228,28 @@ module dse_top_tb;
       in_last = random32() % 2 == 1;
       for (int part = 0; part < 8; part++) begin
         in_data[32 * part +: 32] = random32();
+      end
+    end
+  end
+
+  // row words out once a paused lane settles
+  always @(negedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_paused[lane]) begin
+        pause_quiet[lane] = words_seen[lane] == pause_words[lane] ? pause_quiet[lane] + 1 : 0;
+        pause_words[lane] = words_seen[lane];
+        if (pause_quiet[lane] == PAUSE_QUIET) begin
+          if (expected_settled[lane].size() == 0) begin
+            fail($sformatf("lane %0d: a pause that the case does not expect", lane));
+          end else if (words_seen[lane] < expected_settled[lane][0]) begin
+            fail($sformatf("lane %0d: %0d row words out while its input stopped, expected %0d", lane, words_seen[lane],
+                           expected_settled[lane][0]));
+          end
+          if (expected_settled[lane].size() != 0) begin
+            void'(expected_settled[lane].pop_front());
+          end
+          lane_paused[lane] = 1'b0;
+        end
       end
     end
   end
@@ -593,6 +628,8 @@ module dse_top_tb;
       lane_beats[lane].delete();
       expected_words[lane].delete();
       expected_status[lane].delete();
+      expected_settled[lane].delete();
+      lane_paused[lane] = 1'b0;
       words_seen[lane] = 0;
       lane_total[lane] = 0;
     end
@@ -621,7 +658,9 @@ module dse_top_tb;
     end
     for (int entry = 1; entry <= count; entry++) begin
       lane = out_mem[entry][73:72];
-      if (out_mem[entry][75]) begin
+      if (out_mem[entry][76]) begin
+        expected_settled[lane].push_back(int'(out_mem[entry][31:0]));
+      end else if (out_mem[entry][75]) begin
         expected_status[lane].push_back(out_mem[entry][63:0]);
       end else begin
         expected_words[lane].push_back(out_mem[entry][71:0]);
@@ -677,7 +716,8 @@ module dse_top_tb;
 
   function automatic bit phase_done();
     for (int lane = 0; lane < 4; lane++) begin
-      if (lane_beats[lane].size() != 0 || expected_words[lane].size() != 0 || expected_status[lane].size() != 0) begin
+      if (lane_beats[lane].size() != 0 || expected_words[lane].size() != 0 || expected_status[lane].size() != 0
+          || expected_settled[lane].size() != 0 || lane_paused[lane]) begin
         return 1'b0;
       end
     end
@@ -1331,6 +1371,8 @@ module dse_top_tb;
         input_gaps = 1'b0;
         ready_mode = 1;
         run_phase("fields72");
+        ready_mode = 0;
+        run_phase("pauses");
       end
       "drop": begin
         for (int term = 0; term < 8; term++) begin
