@@ -428,7 +428,7 @@ The reference model (model/) builds pages from rows, compresses them with its ow
    * - ``test=workload``
      - four busy lanes on pages within the input bound, every block kept, every row passing, ``out_ready`` high, page changes on every lane, and the printed ``FIGURE decoded_bytes_per_cycle`` (32 or more)
    * - ``test=index16``
-     - 48 pages dealt round-robin at the input bound (255 and 256 beats with 16 blocks, 256 beats with 11), failing below 32 bytes a cycle in the printed ``FIGURE index16_bytes_per_cycle``, then case ``bubbles``, one lane at full speed with a page of long literal runs followed by a page that opens with 6,600 literals, failing on any cycle without a word
+     - 48 pages dealt round-robin at the input bound (255 and 256 beats with 16 blocks, 256 beats with 11), failing below 32 bytes a cycle in the printed ``FIGURE index16_bytes_per_cycle``, then case ``bubbles``, one lane at full speed with a page of long literal runs followed by a page that opens with 6,600 literals, and case ``slices``, one lane on sequences of 16 literals and a match of 4 to 7 bytes, each failing on any cycle without a word
    * - ``test=offsets``
      - every offset from 1 to 16 at every start byte, at page starts and inside pages, long offsets up to 8,192, length extensions at every token position, and the zero mask with offsets 1 to 16 at a page start after a page of nonzero data and matches before the page start
    * - ``test=rows``
@@ -438,7 +438,7 @@ The reference model (model/) builds pages from rows, compresses them with its ow
    * - ``test=malformed``
      - bad magic, 0 or 27 blocks, truncated index, early and late ``in_last``, zero lengths, minimum above maximum, offset 0, runs past the block, blocks decoding short and long, each followed by good pages
    * - ``test=stall``
-     - ``out_ready`` low for 1,500 cycles, then high one cycle in four, then in random runs, with slot order, statuses behind next-page rows and the counters checked, then cases ``overrun`` and ``overrun_drop``, in which ``out_ready`` is held low while a page fills the data buffers, a page cut in its index or inside a dropped block follows, and then the next page
+     - ``out_ready`` low for 1,500 cycles, then high one cycle in four, then in random runs, with slot order, statuses behind next-page rows and the counters checked, then cases ``overrun`` and ``overrun_drop``, in which ``out_ready`` is held low while a page fills the data buffers, a page cut in its index or inside a dropped block follows, and then the next page, and case ``held256``, whose rows of 256 bytes fill a lane's row buffer while ``out_ready`` is low
    * - ``test=random``
      - mixed pages under random row lengths, terms, tables and key drops, with ``in_valid`` gaps and random ``out_ready``
    * - ``test=registers``

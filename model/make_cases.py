@@ -776,8 +776,32 @@ def overrun_phases(rng):
     return out
 
 
+def slice_phases(rng):
+    """Lane 0 alone at full speed on sequences of 16 literals, coded with one extension byte, and a
+    match of 4 to 7 bytes. Each decodes to under three words, so the parser must take every one in
+    two cycles for the lane to emit a word in every cycle."""
+    phase = Phase("slices", Config())
+    sequences = []
+    position = 0
+    while position < model.PAGE_BYTES - 64:
+        length = rng.randrange(4, 8)
+        position += 16
+        offset = rng.choice([rng.randrange(1, 16), rng.randrange(16, min(position, 4000) + 1)])
+        sequences.append(lz4.Sequence(random_bytes(rng, 16), offset, length))
+        position += length
+    sequences.append(lz4.Sequence(random_bytes(rng, model.PAGE_BYTES - position)))
+    phase.add(0, Page(0xE20, [Block(sequences=sequences)]))
+    return [phase]
 
 
+def held_phases(rng):
+    """Rows of 256 bytes with the output held: a lane fills its row buffer of 128 words before
+    eight rows wait, and the words that arrive after that must wait at the lane."""
+    phase = Phase("held256", Config(row_len=256))
+    for lane in range(model.NUM_LANES):
+        rows = db_rows(rng, 12, 256, first=12 * lane)
+        phase.add(lane, Page(0xE10 + lane, model.blocks_from_rows(rows, split(rng, rows, 2))))
+    return [phase]
 
 
 def bubble_phases(rng):
@@ -872,7 +896,7 @@ def main():
     phases += [lengths_phase(random.Random(7)), blocks_phase(random.Random(8))]
     phases += fields_phases(random.Random(9))
     phases += overrun_phases(random.Random(21)) + bubble_phases(random.Random(22))
-    phases += pause_phases(random.Random(23))
+    phases += pause_phases(random.Random(23)) + held_phases(random.Random(24)) + slice_phases(random.Random(25))
     for phase in phases:
         print(phase.summary(phase.write()))
     for old in CASES.glob("*.hex"):

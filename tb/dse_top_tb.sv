@@ -1343,6 +1343,7 @@ module dse_top_tb;
       "index16": begin
         run_workload("index16", "index16_bytes_per_cycle");
         run_gapless("bubbles");
+        run_gapless("slices");
       end
       "offsets": begin
         run_phase("offsets");
@@ -1409,6 +1410,7 @@ module dse_top_tb;
         run_phase("short");
         run_held("overrun");
         run_held("overrun_drop");
+        run_held("held256");
         ready_mode = 0;
       end
       "random": begin
