@@ -436,7 +436,7 @@ The reference model (model/) builds pages from rows, compresses them with its ow
    * - ``test=drop``
      - key drop with signed and unsigned ranges across zero, every operator, pages with all blocks dropped and the blocks-dropped count
    * - ``test=malformed``
-     - bad magic, 0 or 27 blocks, truncated index, early and late ``in_last``, zero lengths, minimum above maximum, offset 0, runs past the block, blocks decoding short and long, each followed by good pages
+     - bad magic, 0 or 27 blocks, truncated index, early and late ``in_last``, zero lengths, minimum above maximum, offset 0, runs past the block, blocks decoding short and long, each followed by good pages, and blocks cut one byte into the offset or short of the literals of their last sequence, with its token at every byte of a link word (case ``cuts``)
    * - ``test=stall``
      - ``out_ready`` low for 1,500 cycles, then high one cycle in four, then in random runs, with slot order, statuses behind next-page rows and the counters checked, then cases ``overrun`` and ``overrun_drop``, in which ``out_ready`` is held low while a page fills the data buffers, a page cut in its index or inside a dropped block follows, and then the next page, and case ``held256``, whose rows of 256 bytes fill a lane's row buffer while ``out_ready`` is low
    * - ``test=random``

@@ -223,13 +223,14 @@ class KeyField:
 
 class Page:
     def __init__(self, sequence, blocks, key=None, count=None, page_len=None, magic=PAGE_MAGIC,
-                 cut=None, row_len=32, extra_beats=0):
+                 cut=None, row_len=32, extra_beats=0, padding=bytes(BEAT_BYTES)):
         self.sequence = sequence
         self.blocks = blocks
         self.count = len(blocks) if count is None else count
         self.magic = magic
         self.cut = cut
         self.extra_beats = extra_beats
+        self.padding = padding
         for block in blocks:
             if block.key_min is None:
                 if key is None or not block.data:
@@ -259,7 +260,8 @@ class Page:
             out.append(bytes(entry))
         for block in self.blocks:
             size = ceil_div(block.clen, BEAT_BYTES) * BEAT_BYTES
-            body = block.compressed[:size].ljust(size, b"\0")
+            fill = size - len(block.compressed[:size])
+            body = block.compressed[:size] + (self.padding * ceil_div(fill, len(self.padding)))[:fill]
             out += [body[start:start + BEAT_BYTES] for start in range(0, size, BEAT_BYTES)]
         out += [bytes(BEAT_BYTES)] * self.extra_beats
         if self.cut is not None:
@@ -381,8 +383,6 @@ def lane_decode(page, config):
     row_bytes = config.row_len
     for _, compressed, dec_len in page.link_blocks:
         sequences, truncated = lz4.parse(bytes(compressed))
-        if truncated and sequences and sequences[-1].offset is None:
-            sequences = sequences[:-1]
         decoded, found = lz4.expand(sequences, window)
         findings += found
         if truncated:
@@ -391,10 +391,9 @@ def lane_decode(page, config):
             findings.append("decoded length")
         if dec_len % row_bytes:
             findings.append("not whole rows")
-        filler = None if truncated else 0
         # a block is taken to start after the previous block's indexed length; every case keeps
         # its blocks self-contained, so a short or long block does not make this choice show
-        emitted = decoded[:dec_len] + [filler] * (dec_len - len(decoded))
+        emitted = decoded[:dec_len] + [0] * (dec_len - len(decoded))
         emitted += [None] * (-len(emitted) % 8)
         window += emitted
     if len(window) > PAGE_BYTES:

@@ -700,10 +700,50 @@ def blocks_phase(rng):
     return phase
 
 
+def cut_block(rng, token_at, literal_count, kept):
+    """A block whose last sequence, with its token at compressed byte token_at and literal_count
+    literals, keeps only its first kept bytes after the token."""
+    pieces = ceil_div_pieces(token_at)
+    sequences = []
+    position = 0
+    for size in pieces:
+        position += size - 3
+        sequences.append(lz4.Sequence(random_bytes(rng, size - 3), rng.randrange(1, min(position, 255) + 1),
+                                      rng.randrange(4, 19)))
+        position += sequences[-1].match_len
+    offset = rng.randrange(1, min(position + literal_count, 255) + 1)
+    sequences.append(lz4.Sequence(random_bytes(rng, literal_count), offset, 8))
+    sequences.append(lz4.Sequence(random_bytes(rng, 8)))
+    compressed = lz4.encode_sequences(sequences)[:token_at + 1 + kept]
+    dec_len = -(-(position + literal_count + 16) // 32) * 32
+    return Block(compressed=compressed, dec_len=dec_len)
 
 
+def ceil_div_pieces(total):
+    """Sizes of 8 to 16 bytes that add up to total (16 or more)."""
+    count = model.ceil_div(total, 16)
+    return [total // count + (1 if number < total % count else 0) for number in range(count)]
 
 
+def cut_phases(rng):
+    """Blocks that end inside their last sequence, one byte into its offset or one to four bytes
+    short of its literals. That sequence's token sits at every byte of the second and the third
+    link word with every literal count, and random padding follows each block. The lane emits the
+    bytes present and then zeros, never an offset or padding byte."""
+    phase = Phase("cuts", Config())
+    blocks = []
+    for token_byte in range(16):
+        for literal_count in range(15):
+            for words in (1, 2):
+                blocks.append(cut_block(rng, 16 * words + token_byte, literal_count, literal_count + 1))
+                if literal_count:
+                    short = 1 + (token_byte + literal_count + words) % min(4, literal_count)
+                    blocks.append(cut_block(rng, 16 * words + token_byte, literal_count, literal_count - short))
+    rng.shuffle(blocks)
+    for number, start in enumerate(range(0, len(blocks), 8)):
+        page = Page(0xE40 + number, blocks[start:start + 8], padding=bytes(rng.randrange(1, 256) for _ in range(32)))
+        phase.add(number % model.NUM_LANES, page)
+    return [phase]
 
 
 def other_phases(rng):
@@ -897,6 +937,7 @@ def main():
     phases += fields_phases(random.Random(9))
     phases += overrun_phases(random.Random(21)) + bubble_phases(random.Random(22))
     phases += pause_phases(random.Random(23)) + held_phases(random.Random(24)) + slice_phases(random.Random(25))
+    phases += cut_phases(random.Random(26))
     for phase in phases:
         print(phase.summary(phase.write()))
     for old in CASES.glob("*.hex"):

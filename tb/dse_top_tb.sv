@@ -1389,6 +1389,7 @@ module dse_top_tb;
         run_phase("malformed");
         run_phase("malformed_key");
         run_phase("blocks");
+        run_phase("cuts");
         input_gaps = 1'b1;
         ready_mode = 1;
         run_phase("malformed");
