@@ -466,5 +466,45 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - not run
      - not read
      - 80% with partitions at placement
+   * - full pass 15
+     - ``dse_filter``
+     - from synthesis: route (0 violations, 28 min), two ECO rounds timed with the clock port's driver, swap, views; then one round without the driver from the same routed database; SIGNOFF PASS
+     - +10.1 at global route, -32.6 at the swap stage (two rounds), +8.3 final and +2.0 sign-off (one round)
+     - 0 final
+     - +4.8 at global route, -6.1 final (two rounds), +3.8 final, +3.5 sign-off (one round)
+     - 0
+     - 0
+     - 3,765 (sign-off)
+     - 65% (sign-off)
+   * - full pass 15
+     - ``dse_lane``
+     - from synthesis: route (0 violations, 31 min), two ECO rounds timed with the clock port's driver (0 violations each), swap, views; SIGNOFF OPEN on setup alone
+     - +9.1 at global route, -12.6 at the swap stage, -1.0 sign-off
+     - 0 at global route, -1.0 sign-off
+     - +5.2 at global route, +9.6 final, +8.2 sign-off
+     - 0
+     - 0
+     - 8,916 (sign-off)
+     - 61% (sign-off)
+   * - full pass 15
+     - ``dse_top``
+     - from synthesis against full pass 15's final views: route (4 markers at the filter's east edge), first ECO round (5 markers); second round under way when recorded
+     - +16.0 at placement, +24.3 at global route, +2.4 after the first round
+     - 0 at global route
+     - +4.8 at global route, +0.5 after the first round
+     - 0
+     - 5
+     - not read
+     - 80% with partitions at placement
+   * - full pass 16
+     - ``dse_lane``
+     - from synthesis with the link register: route (0 violations, 30 min), one ECO round (the second stopped on RSZ-0074), swap, views
+     - +9.3 at global route, -5.2 after the round, +15.1 final
+     - 0 final
+     - +5.1 at global route, +9.2 final
+     - 0
+     - 0
+     - 11,347 (final stage)
+     - 62% (final stage)
 
-Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the thirteen full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
+Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the sixteen full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
