@@ -44,6 +44,7 @@ module dse_lane
   // link buffer, with the descriptor of an end word in its data field
   logic              link_full;
   logic              link_almost_full;
+  logic              link_nearly_full;
   logic              link_accept;
   logic              link_push;
   logic [LINK_W-1:0] link_in;
@@ -77,12 +78,31 @@ module dse_lane
     end
   end
 
-  // ready leaves a register, and ignores the pop of the same cycle to keep the parser off the port
+  // the link word is registered before the FIFO: the entry clock gates are clocked well ahead of
+  // the port registers, and an enable decoded from the lnk_ ports missed setup at them
+  logic              stage_push;
+  logic [LINK_W-1:0] stage_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_push <= 1'b0;
+    end else begin
+      stage_push <= link_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_word <= link_in;
+  end
+
+  // ready leaves a register, and counts the staged word and the one taken now but ignores the pop
+  // of the same cycle, to keep the parser off the port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lnk_ready <= 1'b0;
     end else begin
-      lnk_ready <= !link_full && !(link_push && link_almost_full);
+      lnk_ready <= !link_full && !(link_almost_full && (stage_push || link_push))
+                   && !(link_nearly_full && stage_push && link_push);
     end
   end
 
@@ -94,10 +114,11 @@ module dse_lane
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .push(link_push),
-    .push_data(link_in),
+    .push(stage_push),
+    .push_data(stage_word),
     .full(link_full),
     .almost_full(link_almost_full),
+    .nearly_full(link_nearly_full),
     .pop(link_pop),
     .head_valid(link_valid),
     .head_data(link_word)
@@ -175,6 +196,7 @@ module dse_lane
     .push_data(cmd_in),
     .full(parse_full),
     .almost_full(),
+    .nearly_full(),
     .pop(cmd_pop),
     .head_valid(cmd_valid),
     .head_data(cmd_word)

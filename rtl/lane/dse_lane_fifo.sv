@@ -11,6 +11,7 @@ module dse_lane_fifo #(
   input  logic [WIDTH-1:0] push_data,
   output logic             full,
   output logic             almost_full,
+  output logic             nearly_full,
 
   input  logic             pop,
   output logic             head_valid,
@@ -53,6 +54,8 @@ module dse_lane_fifo #(
   logic same_slot;
   logic next_slot;
   logic next_lap;
+  logic second_slot;
+  logic second_lap;
 
   assign read_wrap = (read_index == PTR_W'(DEPTH - 1));
   assign read_step = read_wrap ? '0 : read_index + 1'b1;
@@ -85,8 +88,11 @@ module dse_lane_fifo #(
   assign same_slot = |(write_hot & read_hot);
   assign next_slot = |({write_hot[DEPTH-2:0], write_hot[DEPTH-1]} & read_hot);
   assign next_lap = write_lap ^ write_hot[DEPTH-1];
+  assign second_slot = |({write_hot[DEPTH-3:0], write_hot[DEPTH-1:DEPTH-2]} & read_hot);
+  assign second_lap = write_lap ^ (write_hot[DEPTH-1] | write_hot[DEPTH-2]);
   assign full = same_slot && (write_lap != read_lap);
   assign almost_full = next_slot && (next_lap != read_lap);
+  assign nearly_full = second_slot && (second_lap != read_lap);
   assign head_valid = !(same_slot && (write_lap == read_lap));
 
   // assertions hold only once reset has acted on two edges: gate-level runs start from any
