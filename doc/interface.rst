@@ -407,7 +407,7 @@ An access whose response has not been taken by edge C+1 is abandoned without a r
 Partition interfaces
 --------------------
 
-The top instantiates four lanes (``u_lane0`` to ``u_lane3``, ``dse_lane``) and one filter (``u_filter``, ``dse_filter``), without parameter override. Their ports run in the ``clk`` domain and every partition receives the synchronized core reset on ``rst_n``. No combinational path crosses two partition boundaries, because ``lnk_ready`` depends on the lane's FIFO state alone, ``dec_ready`` on the filter's state alone, ``slot_ready`` is a register in the top, and the filter's ``slot_``, ``sts_``, ``reg_rdata`` and ``key_`` outputs come from registers.
+The top instantiates four lanes (``u_lane0`` to ``u_lane3``, ``dse_lane``) and one filter (``u_filter``, ``dse_filter``), without parameter override. Their ports run in the ``clk`` domain and every partition receives the synchronized core reset on ``rst_n``. No combinational path crosses two partition boundaries, because ``lnk_ready`` is a register of the lane, ``dec_ready`` on the filter's state alone, ``slot_ready`` is a register in the top, and the filter's ``slot_``, ``sts_``, ``reg_rdata`` and ``key_`` outputs come from registers.
 
 Lane
 ~~~~

@@ -158,7 +158,7 @@ Each lane has a data buffer of four beats at the top (``LINK_BEATS``), which fee
 Decode lane
 -----------
 
-A lane takes link words into its 32-word link FIFO, parses LZ4 sequences from them and passes literals and matches through a command queue of four entries to the copy engine, which builds 8-byte output words in decoded order. The queue is sized in Sizes and margins. ``lnk_ready`` depends on the FIFO's state alone. A lane emits one word in every cycle in which it has input and ``dec_ready`` is high, for every offset from 1 to 8,192, as long as each sequence decodes to at least 8 bytes. Page and block changes cost no cycle, and neither does a sequence end, so bytes of consecutive sequences share an output word.
+A lane takes link words into its 32-word link FIFO, parses LZ4 sequences from them and passes literals and matches through a command queue of four entries to the copy engine, which builds 8-byte output words in decoded order. The queue is sized in Sizes and margins. Each link word is registered once in the lane before its FIFO, and ``lnk_ready`` counts that word with the FIFO's. A lane emits one word in every cycle in which it has input and ``dec_ready`` is high, for every offset from 1 to 8,192, as long as each sequence decodes to at least 8 bytes. Page and block changes cost no cycle, and neither does a sequence end, so bytes of consecutive sequences share an output word.
 
 Window
 ~~~~~~
@@ -309,7 +309,7 @@ Data buffering
 
 Near the input bound every beat of a page decodes on average to 32 bytes (8,192 bytes in 256 beats), which a lane emits in 4 cycles. The four lanes then take the whole stream between them, and the router's round-robin gives each lane one beat in four cycles. There is no spare stream capacity to fill a lane's buffer ahead of a page change. When lane n ends a page, the next page's header and 16 index beats come at that same one beat in four cycles, and the first data beat of the new page takes one more turn, 18 turns or 72 cycles after the old page's last beat.
 
-That beat takes 16 cycles from the input port to the lane's output. It reaches the lane's parser 4 cycles after it transfers, through the input stage, the decode stage, the data buffer, the link and the link FIFO, and the parser, command queue, copy engine and output stage take the other 12. While the lane emits in every cycle, the work already past its link FIFO keeps it emitting for at least those 12 cycles. The buffers must therefore bridge 72 + 4 = 76 cycles, which is 608 bytes or 19 beats at 32 bytes a beat, and a lane buffers 20.
+That beat takes 17 cycles from the input port to the lane's output. It reaches the lane's parser 5 cycles after it transfers, through the input stage, the decode stage, the data buffer, the link, the lane's link register and the link FIFO, and the parser, command queue, copy engine and output stage take the other 12. While the lane emits in every cycle, the work already past its link FIFO keeps it emitting for at least those 12 cycles. The buffers must therefore bridge 72 + 5 = 77 cycles, which is 616 bytes or 19.25 beats at 32 bytes a beat, and a lane buffers 20.
 
 Lanes out of step near the bound do not shorten the gap. A lane that changes page while the other three are in their data phase still gets one beat in four cycles, because the other lanes' buffers are also being drained at the same rate and they stay ready. With the lanes in step all four indexes arrive together and fill the stream for 68 cycles. Either way the gap is 18 turns. A buffer of six beats covers only 24 cycles and runs dry at every 16-block page change.
 
@@ -412,7 +412,7 @@ After sign-off a match whose offset reaches before its own block's start must wr
 RTL status
 ----------
 
-The RTL is frozen as of full pass 2. The lane's misses after the first full pass, at clock-gate enables and at the link FIFO's inputs, came from the gates' early clocks and were removed in the flow by splitting the gates before the tree, with no change to the RTL. From freeze on, every RTL change needs a reason from a report, a review or a failing test, and is listed in the run records. Eight have been made: the assertions arm only after reset has acted on two edges (the top's gate-level runs from random starts), each partition takes its reset from its own copy of the core reset register in the top, placed beside it (the top's setup misses from the single register, full pass 4), each 16-bit slice of a link word has its own copy of the one-hot word select registers (the top's setup report of full pass 5, where one copy spent 78 ps buffering its 128 loads on the way to lanes 1 and 3), and the lane's link FIFO reads its head word through six one-hot copies of its read pointer, each for 25 bits and clocked only on a pop (the lane's global route report of full pass 6, -254 ps through the decoded pointer's fan-out), and the filter registers its synchronous reset once at its pin, with the top's copy for it taken one stage earlier so that every filter register is reset on the same cycle as before (the filter's sign-off of full pass 7, -104.1 ps from rst_n through its fan-out in the 643 ps that the pin's budget leaves). Three more each have a test that failed without them. The in_ready count of beats needing no data-buffer room stops two beats after the first beat that may end the page (cases ``overrun`` and ``overrun_drop`` of ``test=stall``). Each lane's data buffer at the top holds four beats (the rate of ``test=index16``), and the lane's command queue four entries (case ``bubbles`` of ``test=index16``).
+The RTL is frozen as of full pass 2. The lane's misses after the first full pass, at clock-gate enables and at the link FIFO's inputs, came from the gates' early clocks and were removed in the flow by splitting the gates before the tree, with no change to the RTL. From freeze on, every RTL change needs a reason from a report, a review or a failing test, and is listed in the run records. Nine have been made: the assertions arm only after reset has acted on two edges (the top's gate-level runs from random starts), each partition takes its reset from its own copy of the core reset register in the top, placed beside it (the top's setup misses from the single register, full pass 4), each 16-bit slice of a link word has its own copy of the one-hot word select registers (the top's setup report of full pass 5, where one copy spent 78 ps buffering its 128 loads on the way to lanes 1 and 3), and the lane's link FIFO reads its head word through six one-hot copies of its read pointer, each for 25 bits and clocked only on a pop (the lane's global route report of full pass 6, -254 ps through the decoded pointer's fan-out), the filter registers its synchronous reset once at its pin, with the top's copy for it taken one stage earlier so that every filter register is reset on the same cycle as before (the filter's sign-off of full pass 7, -104.1 ps from rst_n through its fan-out in the 643 ps that the pin's budget leaves), and the lane registers each link word before its link FIFO, so that the FIFO's entry clock gates, clocked about 120 ps before the port registers, take their enables from a register instead of the ``lnk_`` ports (the lane's sign-off of full pass 15, -1.0 ps from ``lnk_valid`` into an entry gate clone's enable). Three more each have a test that failed without them. The in_ready count of beats needing no data-buffer room stops two beats after the first beat that may end the page (cases ``overrun`` and ``overrun_drop`` of ``test=stall``). Each lane's data buffer at the top holds four beats (the rate of ``test=index16``), and the lane's command queue four entries (case ``bubbles`` of ``test=index16``).
 
 Verification
 ------------
