@@ -60,9 +60,11 @@ export ROUTE_HOLD_MARGIN_PS := 5
 # the nets it changes on placement, which put a 338 ps pin under the limit. Full pass 14's
 # first round, timed with the clock port's driver, read +5.7 ps after its repair on the
 # enables of the link entry gate clones from lnk_first, and -13.6 ps once those nets were
-# routed, with seven scan_en pins over the slew limit, so a second round repairs on the
-# first one's extracted wires
-export ECO_ROUNDS := 2
+# routed, with seven scan_en pins over the slew limit, so a second round repaired on the
+# first one's extracted wires in full pass 15 (-1.0 ps at sign-off). With the link register
+# (full pass 16) the second round's setup repair stopped on RSZ-0074, a net whose global
+# route reached one of its eight pins, so the lane runs one round again
+export ECO_ROUNDS := 1
 
 # port-register clock trim in that round (flow/port_trim.tcl): port skew read 81.5 ps (full
 # pass 9) and 85.2 ps (full pass 10) at SS against 5% of the period, 47.2 ps. In full pass
