@@ -488,7 +488,7 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 61% (sign-off)
    * - full pass 15
      - ``dse_top``
-     - from synthesis against full pass 15's final views: route (4 markers at the filter's east edge), first ECO round (5 markers); second round under way when recorded
+     - from synthesis against full pass 15's final views: route (4 markers at the filter's east edge), first ECO round (5 markers); second round stopped, for the lane of full pass 16
      - +16.0 at placement, +24.3 at global route, +2.4 after the first round
      - 0 at global route
      - +4.8 at global route, +0.5 after the first round
