@@ -498,13 +498,13 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 80% with partitions at placement
    * - full pass 16
      - ``dse_lane``
-     - from synthesis with the link register: route (0 violations, 30 min), one ECO round (the second stopped on RSZ-0074), swap, views
-     - +9.3 at global route, -5.2 after the round, +15.1 final
+     - from synthesis with the link register: route (0 violations, 30 min), one ECO round (the second stopped on RSZ-0074), swap, views; SIGNOFF PASS
+     - +9.3 at global route, -5.2 after the round, +15.1 final, +15.1 sign-off
      - 0 final
-     - +5.1 at global route, +9.2 final
+     - +5.1 at global route, +9.2 final, +8.4 sign-off
      - 0
      - 0
-     - 11,347 (final stage)
-     - 62% (final stage)
+     - 8,994 (sign-off)
+     - 61.5% (sign-off)
 
 Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the sixteen full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.

@@ -15,15 +15,15 @@ dse_filter,timed_endpoints,22292
 dse_filter,wire_length_um,229831
 dse_lane,bench_decoded_bytes_per_cycle,32
 dse_lane,bench_index16_bytes_per_cycle,32
-dse_lane,cell_area_um2,8916.03
-dse_lane,core_area_um2,18352.6
-dse_lane,die_area_um2,18979.7
+dse_lane,cell_area_um2,8993.51
+dse_lane,core_area_um2,18439.9
+dse_lane,die_area_um2,19068.9
 dse_lane,excepted_endpoints,0
 dse_lane,exceptions,2
-dse_lane,hold_slack_ns,0.008158
+dse_lane,hold_slack_ns,0.008383
 dse_lane,period_ns,0.943
-dse_lane,power_mw,44.1381
-dse_lane,setup_slack_ns,-0.001004
-dse_lane,synth_cells,59177
-dse_lane,timed_endpoints,43740
-dse_lane,wire_length_um,484631
+dse_lane,power_mw,44.877
+dse_lane,setup_slack_ns,0.015117
+dse_lane,synth_cells,59607
+dse_lane,timed_endpoints,44524
+dse_lane,wire_length_um,482433
