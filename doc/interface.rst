@@ -214,7 +214,7 @@ Address bits [1:0] are ignored. Each accepted access becomes one request of exac
    * - the access's register-bus request
      - the ``clk`` cycle that begins at the first ``clk`` edge after acceptance
    * - ``in_ready`` after a write to CTRL.enable
-     - follows the new value from the third ``clk`` edge after the write is accepted
+     - changes at the third ``clk`` edge after the write is accepted, and is sampled with the new value from the fourth
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +245,7 @@ Address bits [1:0] are ignored. Each accepted access becomes one request of exac
      - OKAY
      - as the register map says
 
-A write to a read-only register is answered OKAY and changes nothing. STATUS.drained is taken in the cycle of the write's register-bus request.
+A write to a read-only register is answered OKAY and changes nothing. STATUS.drained is taken in the ``clk`` cycle before the write's register-bus request.
 
 Register map
 ------------

@@ -194,7 +194,7 @@ The lane marks a page malformed for any of these:
 * a page that decodes to more than 8,192 bytes
 * a block decoded length that is not a multiple of the row length (``cfg_row_len`` words of 8 bytes)
 
-A match with offset 0 yields zero bytes, and a sequence that runs past its block's compressed bytes yields the bytes present, the rest of the block being zero. A block ends normally when its compressed bytes are used up at a sequence boundary. Decoding always goes on to the block end, so a bad page never stalls the lane. A match that reaches before its block's start but stays inside the page copies the window as it stands.
+A match with offset 0 yields as many bytes as its length, each 0, and a sequence that runs past its block's compressed bytes yields the bytes present, the rest of the block being zero. A block ends normally when its compressed bytes are used up at a sequence boundary. Decoding always goes on to the block end, so a bad page never stalls the lane. A match that reaches before its block's start but stays inside the page copies the window as it stands.
 
 Filter
 ------
