@@ -506,5 +506,15 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 0
      - 8,994 (sign-off)
      - 61.5% (sign-off)
+   * - full pass 16
+     - ``dse_top``
+     - from synthesis against full pass 16's lane and full pass 15's filter: route (4 markers), two ECO rounds (7 markers at the edges of lane 0 and the filter), swap, final; signed off with slack and electrical passing, port skew and routing open
+     - +39.3 at global route, +35.1 after the second round, +35.0 final, +35.0 sign-off
+     - 0 final
+     - -9.9 at global route, +2.0 after the second round, +9.6 final, +6.5 sign-off (FF)
+     - 0
+     - 7
+     - not read
+     - 82% with partitions (final)
 
 Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the sixteen full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.

@@ -8,7 +8,7 @@ dse_filter,excepted_endpoints,0
 dse_filter,exceptions,2
 dse_filter,hold_slack_ns,0.003516
 dse_filter,period_ns,0.943
-dse_filter,power_mw,43.9271
+dse_filter,power_mw,43.851
 dse_filter,setup_slack_ns,0.002025
 dse_filter,synth_cells,26420
 dse_filter,timed_endpoints,22292
