@@ -6,7 +6,7 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off; the lane and the filter sign off, the top is open on port skew and seven routing markers, and flat timing misses by 1.3 ps of setup and 2.6 ps of hold.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (off at the top), a threshold swap on the routed database, fill and stream-out (runs/routing.rst). The ECO rounds time a level with the clock port's driving cell that sign-off adds, except in the filter, whose round met sign-off only without it (`ECO_CLOCK_DRIVER`). Full pass 16 registers each link word once in the lane before its link FIFO, so that the FIFO's entry clock gates no longer take their enables from the `lnk_` ports, where every lane from full pass 12 to full pass 15 had missed setup. The lane of full pass 16 and the filter of full pass 15 end in SIGNOFF PASS. The top of full pass 16, built from synthesis against them, meets timing at sign-off (setup +35.0 ps at SS, hold +6.5 ps at FF) and passes electrical, ir, lvs, equiv, gatesim and the rest, but its port skew on `clk` is 56.7 ps against 47.2 (3 of 579 port registers, `reg_addr[5]_reg` late) and its router left six M6 shorts at lane 0's east edge and one M2 spacing marker at the filter's (runs/signoff.rst). The three RTL mends of full pass 13 stand (in_ready no longer counts beats past a possible page end as free of data, four-beat data buffers at the top for the rate at the input bound, a four-entry command queue in the lane against the page-change bubble), each with a testbench case that failed before it. RTL freeze is declared (doc/plan.rst), and nine RTL changes have been made since, each for a failing run, report or test. `make signoff` has not run end to end, because a build from an empty folder takes longer than one session. The late change has not started.
+**Status: not signed off; the lane and the filter sign off, the top is open on port skew, seven routing markers and V8 spacing in its grid, and flat timing misses by 1.3 ps of setup and 2.6 ps of hold.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (off at the top), a threshold swap on the routed database, fill and stream-out (runs/routing.rst). The ECO rounds time a level with the clock port's driving cell that sign-off adds, except in the filter, whose round met sign-off only without it (`ECO_CLOCK_DRIVER`). Full pass 16 registers each link word once in the lane before its link FIFO, so that the FIFO's entry clock gates no longer take their enables from the `lnk_` ports, where every lane from full pass 12 to full pass 15 had missed setup. The lane of full pass 16 and the filter of full pass 15 end in SIGNOFF PASS. The top of full pass 16, built from synthesis against them, meets timing at sign-off (setup +35.0 ps at SS, hold +6.5 ps at FF) and passes electrical, ir, lvs, equiv, gatesim and the rest, but its port skew on `clk` is 56.7 ps against 47.2 (3 of 579 port registers, `reg_addr[5]_reg` late), its router left six M6 shorts at lane 0's east edge and one M2 spacing marker at the filter's, and drc finds 2,309 V8 spacing markers in its grid's via arrays (runs/signoff.rst). The three RTL mends of full pass 13 stand (in_ready no longer counts beats past a possible page end as free of data, four-beat data buffers at the top for the rate at the input bound, a four-entry command queue in the lane against the page-change bubble), each with a testbench case that failed before it. RTL freeze is declared (doc/plan.rst), and nine RTL changes have been made since, each for a failing run, report or test. `make signoff` has not run end to end, because a build from an empty folder takes longer than one session. The late change has not started.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 16
 | planned cells | lane 20,000, filter 22,000, top 12,000 | 42,812, 17,376 (six terms), 21,524 after synthesis, without the load buffers that the flow removes (full pass 13) | runs/synthesis.rst |
 | mutants caught | 26 of 30, 14 of 20 | top 26 and 19, lane 30 and 18 (four more proved equivalent), filter 30 and 20 (full pass 16's RTL and testbench) | CI |
 | one target latency for every `clk` register | partition registers at the top's mean | flat timing on the final layouts: every group's mean within 47 ps of the mean of all `clk` registers (top +20.3 ps at SS, lane 1 -32.0 ps at FF), port registers within 29.2 ps of their mean; at the top's sign-off, port skew 56.7 ps on `clk` at SS (limit 47.2) at 3 of 579 port registers, `reg_addr[5]_reg` late | full pass 16 |
-| sign-off at every level | SIGNOFF PASS | lane SIGNOFF PASS (full pass 16, 27 checks); filter SIGNOFF PASS (full pass 15, 27 checks, run again in full pass 16); top open (full pass 16): slack, electrical, ir, lvs, equiv, gatesim, mutants and the other checks pass; clocks fails on port skew and routing on seven markers; the run's drc and levels had not ended when this was written | full passes 15 and 16 |
+| sign-off at every level | SIGNOFF PASS | lane SIGNOFF PASS (full pass 16, 27 checks); filter SIGNOFF PASS (full pass 15, 27 checks, run again in full pass 16); top open (full pass 16): slack, electrical, ir, lvs, equiv, gatesim, mutants and the other checks pass; levels passes; clocks fails on port skew, routing on seven markers and drc on 2,309 V8 spacing markers in the grid's via arrays; SIGNOFF FAIL | full passes 15 and 16 |
 | flat timing across both levels | a figure | FAIL: setup -1.3 ps and hold -2.6 ps at SS, both across the filter's boundary; every other item passes (the top of full pass 16 with the lane's netlist of full pass 16 and the filter's of full pass 15) | full pass 16 |
 | coverage | 90% of lines and branches | top 99.0% and 98.5%, lane 98.1% and 97.3%, filter 100% and 100% (full pass 16's RTL) | CI |
 
