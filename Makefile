@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 LEVELS := dse_lane dse_filter dse_top
 PARTITIONS := dse_lane dse_filter
-STAGES := synth scan floorplan macros pins pdn global place cts grt route eco repair swap final gds abstract ir image check
+STAGES := synth scan floorplan macros pins pdn global place cts grt route eco repair swap fix final gds abstract ir image check
 
 RTL_ROOT ?= rtl
 SDC_DIR ?= constraints
@@ -81,6 +81,7 @@ route: $(OUT)/11_route.odb
 eco: $(OUT)/12_eco.odb
 repair: $(OUT)/14_repair.odb
 swap: $(OUT)/15_swap.odb
+fix: $(OUT)/16_fix.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 ir: $(OUT)/reports/ir.txt
@@ -206,10 +207,20 @@ $(OUT)/stamps/swap: FORCE $(OUT)/14_repair.odb $(OUT)/14_repair.spef
 $(OUT)/15_swap.odb: $(OUT)/stamps/swap
 	$(call run,$(OPENROAD) flow/swap.tcl,swap)
 
-$(OUT)/stamps/final: FORCE $(OUT)/15_swap.odb
-	$(call stamp,final,flow/final.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/15_swap.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(FINAL_SETTINGS))
+# the last scripted ECO on the routed database, where a level sets FIX_ROUND (flow/fix.tcl):
+# grid via pairs, port registers and boundary paths to an earlier clock or a delay, edge wires
+FIX_SETTINGS := FIX_PORT_SKIP FIX_PORT_MARGIN_PS FIX_BOUNDARY_SETUP_PS FIX_BOUNDARY_HOLD_PS FIX_EARLY_MIN_PS \
+  FIX_CLOCK_REACH_UM FIX_HOLD_BUFFER FIX_VIA_GAP_UM FIX_EDGE_SPAN_UM FIX_EDGE_INSIDE_UM
+$(OUT)/stamps/fix: FORCE $(OUT)/15_swap.odb $(OUT)/14_repair.spef
+	$(call stamp,fix,flow/fix.tcl flow/port_trim.tcl flow/edge_band.tcl flow/grt_overflow.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/15_swap.odb $(OUT)/14_repair.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_CLOCK_DRIVER ECO_SIZING_CELLS CLOCK_PERIOD_PS $(FIX_SETTINGS))
+$(OUT)/16_fix.odb: $(OUT)/stamps/fix
+	$(call run,FIX_INPUT=15_swap FIX_SPEF=14_repair $(OPENROAD) flow/fix.tcl,fix)
+
+FINAL_FROM := $(if $(filter 1,$(FIX_ROUND)),16_fix,15_swap)
+$(OUT)/stamps/final: FORCE $(OUT)/$(FINAL_FROM).odb
+	$(call stamp,final,flow/final.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/$(FINAL_FROM).odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(FINAL_SETTINGS))
 $(OUT)/final.odb: $(OUT)/stamps/final
-	$(call run,FINAL_INPUT=15_swap $(OPENROAD) flow/final.tcl,final)
+	$(call run,FINAL_INPUT=$(FINAL_FROM) $(OPENROAD) flow/final.tcl,final)
 
 $(OUT)/stamps/gds: FORCE $(OUT)/final.odb
 	$(call stamp,gds,flow/gds.py $(OUT)/final.def $(BLOCK_LEFS) $(BLOCK_GDS),$(OPEN_SETTINGS) $(GDS_SETTINGS))

@@ -124,6 +124,25 @@ export PORT_TRIM_ROUND := eco
 export PORT_TRIM_PS := 15
 export PORT_TRIM_SKIP := clk ctrl_clk scan_en scan_in*
 
+# the fix stage after the swap (flow/fix.tcl). Sign-off's port skew also counts the scan
+# chain heads, whose paths from scan_in it times in every mode: full pass 16's top had three
+# of them (reg_addr[5], reg_addr[2], reg_wdata[4]) 56.7 ps after the mean at SS, behind a
+# leaf whose net spans 77 um, which the ECO round's trim had left out. The stage moves such
+# registers to an earlier clock, and adds margin across the partition boundaries, where flat
+# timing of full pass 16 read setup into the filter's reg_addr pins up to 65.6 ps worse than
+# the top did with the views (-1.3 ps flat) and hold from its slot_data pins 19.7 ps worse
+# (-2.6 ps flat); it also takes out V8 array pairs of the grid and routes again the wires
+# at partition edges (full pass 16: 2,309 V8 markers, seven edge markers)
+# Off: its first run on full pass 16's top (runs/routing.rst, Top, fix stage trial) removed
+# the via pairs, met the port band and the boundary margins on estimates, but its router
+# put the seven edge nets' M7 to M6 drops just inside lane 0's east edge again, outside the
+# obstructions of 2 um around the old places, and ended with 8 markers; the stage is not
+# in the top's build until its edge obstructions cover the whole edge
+export FIX_ROUND :=
+export FIX_PORT_SKIP := clk ctrl_clk scan_en
+export FIX_BOUNDARY_SETUP_PS := 70
+export FIX_BOUNDARY_HOLD_PS := 30
+
 # clock tree: the partitions' pins stay off the builder's macro tree, whose balancing
 # against their views' insertion delay strings hundreds of delay buffers ahead of the
 # top's registers

@@ -195,3 +195,16 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY := fakeregfile_128x64
 export BLOCK_GDS :=
+
+# the fix stage (flow/fix.tcl), the last scripted ECO on the routed database: off where empty
+export FIX_ROUND :=
+export FIX_PORT_SKIP := clk
+export FIX_PORT_MARGIN_PS := 15
+export FIX_BOUNDARY_SETUP_PS := 0
+export FIX_BOUNDARY_HOLD_PS := 0
+export FIX_EARLY_MIN_PS := 10
+export FIX_CLOCK_REACH_UM := 30
+export FIX_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+export FIX_VIA_GAP_UM := 0.06
+export FIX_EDGE_SPAN_UM := 1.0
+export FIX_EDGE_INSIDE_UM := 0.4

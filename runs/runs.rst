@@ -516,5 +516,15 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 7
      - not read
      - 82% with partitions (final)
+   * - fix stage trial
+     - ``dse_top``
+     - the fix stage once on full pass 16's swap database: 55 V8 array pairs removed, 9 registers to earlier clocks, 17 boundary delay buffers, 7 edge nets routed again; 8 markers, the edge nets' drops inside lane 0's edge again; not in the build
+     - +72.8 into a partition on estimates
+     - not read
+     - +30.6 from a partition on estimates
+     - not read
+     - 8
+     - not read
+     - not read
 
 Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the sixteen full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.

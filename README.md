@@ -6,7 +6,7 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off; the lane and the filter sign off, the top is open on port skew, seven routing markers and V8 spacing in its grid, and flat timing misses by 1.3 ps of setup and 2.6 ps of hold.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (off at the top), a threshold swap on the routed database, fill and stream-out (runs/routing.rst). The ECO rounds time a level with the clock port's driving cell that sign-off adds, except in the filter, whose round met sign-off only without it (`ECO_CLOCK_DRIVER`). Full pass 16 registers each link word once in the lane before its link FIFO, so that the FIFO's entry clock gates no longer take their enables from the `lnk_` ports, where every lane from full pass 12 to full pass 15 had missed setup. The lane of full pass 16 and the filter of full pass 15 end in SIGNOFF PASS. The top of full pass 16, built from synthesis against them, meets timing at sign-off (setup +35.0 ps at SS, hold +6.5 ps at FF) and passes electrical, ir, lvs, equiv, gatesim and the rest, but its port skew on `clk` is 56.7 ps against 47.2 (3 of 579 port registers, `reg_addr[5]_reg` late), its router left six M6 shorts at lane 0's east edge and one M2 spacing marker at the filter's, and drc finds 2,309 V8 spacing markers in its grid's via arrays (runs/signoff.rst). The three RTL mends of full pass 13 stand (in_ready no longer counts beats past a possible page end as free of data, four-beat data buffers at the top for the rate at the input bound, a four-entry command queue in the lane against the page-change bubble), each with a testbench case that failed before it. RTL freeze is declared (doc/plan.rst), and nine RTL changes have been made since, each for a failing run, report or test. `make signoff` has not run end to end, because a build from an empty folder takes longer than one session. The late change has not started.
+**Status: not signed off; the lane and the filter sign off, the top is open on port skew, seven routing markers and V8 spacing in its grid, and flat timing misses by 1.3 ps of setup and 2.6 ps of hold.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (off at the top), a threshold swap on the routed database, fill and stream-out (runs/routing.rst). The ECO rounds time a level with the clock port's driving cell that sign-off adds, except in the filter, whose round met sign-off only without it (`ECO_CLOCK_DRIVER`). Full pass 16 registers each link word once in the lane before its link FIFO, so that the FIFO's entry clock gates no longer take their enables from the `lnk_` ports, where every lane from full pass 12 to full pass 15 had missed setup. The lane of full pass 16 and the filter of full pass 15 end in SIGNOFF PASS. The top of full pass 16, built from synthesis against them, meets timing at sign-off (setup +35.0 ps at SS, hold +6.5 ps at FF) and passes electrical, ir, lvs, equiv, gatesim and the rest, but its port skew on `clk` is 56.7 ps against 47.2 (3 of 579 port registers, `reg_addr[5]_reg` late), its router left six M6 shorts at lane 0's east edge and one M2 spacing marker at the filter's, and drc finds 2,309 V8 spacing markers in its grid's via arrays (runs/signoff.rst). The three RTL mends of full pass 13 stand (in_ready no longer counts beats past a possible page end as free of data, four-beat data buffers at the top for the rate at the input bound, a four-entry command queue in the lane against the page-change bubble), each with a testbench case that failed before it. RTL freeze is declared (doc/plan.rst), and nine RTL changes have been made since, each for a failing run, report or test. `make signoff` has not run end to end, because a build from an empty folder takes longer than one session. A fix stage after the swap (flow/fix.tcl: V8 array pairs of the grid, port registers including the scan chain heads and boundary paths to earlier clocks or delays, edge wires routed again) was run once on the top of full pass 16 and ended with 8 markers, its edge nets dropping from M7 to M6 inside lane 0's east edge again; it is off in the top's settings (`FIX_ROUND`) and not in the top's build, and its result was not signed off (runs/routing.rst, Top, fix stage trial). The late change has not started.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ The project needs the installed tools: `signoff` (the project's sign-off), Yosys
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants at every level, the lane's flow through global placement with its checks, early sign-off of every level, the floorplan and scan check, and the global-placement stage's `check_setup` parse on a design with one unconstrained output (`make setup-check-test`) |
 | `make signoff` | every level to GDS and views, the sign-off command at every level (partitions first), and the project's own checks: scan shift through every chain, four-state reset simulation, layout checks and flat timing |
-| `make NAME-STAGE` | one stage of one level (`synth`, `scan`, `floorplan`, `macros`, `pins`, `pdn`, `global`, `place`, `cts`, `grt`, `route`, `eco`, `repair`, `final`, `gds`, `abstract`, `ir`, `image`, `check`) |
+| `make NAME-STAGE` | one stage of one level (`synth`, `scan`, `floorplan`, `macros`, `pins`, `pdn`, `global`, `place`, `cts`, `grt`, `route`, `eco`, `repair`, `swap`, `fix`, `final`, `gds`, `abstract`, `ir`, `image`, `check`) |
 | `make` | every level to GDS, the partitions' views and the layout pictures |
 | `python3 model/make_cases.py` | regenerates the test cases from the reference model |
 
