@@ -210,11 +210,15 @@ $(OUT)/15_swap.odb: $(OUT)/stamps/swap
 # the last scripted ECO on the routed database, where a level sets FIX_ROUND (flow/fix.tcl):
 # grid via pairs, port registers and boundary paths to an earlier clock or a delay, edge wires
 FIX_SETTINGS := FIX_PORT_SKIP FIX_PORT_MARGIN_PS FIX_BOUNDARY_SETUP_PS FIX_BOUNDARY_HOLD_PS FIX_EARLY_MIN_PS \
-  FIX_CLOCK_REACH_UM FIX_HOLD_BUFFER FIX_VIA_GAP_UM FIX_EDGE_SPAN_UM FIX_EDGE_INSIDE_UM
+  FIX_CLOCK_REACH_UM FIX_HOLD_BUFFER FIX_VIA_GAP_UM FIX_EDGE_SPAN_UM FIX_EDGE_INSIDE_UM FIX_EDGE_CLEAR_UM FIX_POST_HOLD_PS FIX_POST_SETUP_PS RCX_RULES
 $(OUT)/stamps/fix: FORCE $(OUT)/15_swap.odb $(OUT)/14_repair.spef
-	$(call stamp,fix,flow/fix.tcl flow/port_trim.tcl flow/edge_band.tcl flow/grt_overflow.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/15_swap.odb $(OUT)/14_repair.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_CLOCK_DRIVER ECO_SIZING_CELLS CLOCK_PERIOD_PS $(FIX_SETTINGS))
+	$(call stamp,fix,flow/fix.tcl flow/extract.tcl flow/port_trim.tcl flow/edge_band.tcl flow/grt_overflow.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/15_swap.odb $(OUT)/14_repair.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_CLOCK_DRIVER ECO_SIZING_CELLS CLOCK_PERIOD_PS $(FIX_SETTINGS))
+# in three processes: the edits and their routing, the extraction of that, and a second
+# pass on the extracted wires
 $(OUT)/16_fix.odb: $(OUT)/stamps/fix
-	$(call run,FIX_INPUT=15_swap FIX_SPEF=14_repair $(OPENROAD) flow/fix.tcl,fix)
+	$(call run,FIX_INPUT=15_swap FIX_SPEF=14_repair FIX_OUTPUT=16_fix_route $(OPENROAD) flow/fix.tcl,fix)
+	$(call run,EXTRACT_INPUT=16_fix_route $(OPENROAD) flow/extract.tcl,fix_extract)
+	$(call run,FIX_PASS=post FIX_NAME=fix_post FIX_INPUT=16_fix_route $(OPENROAD) flow/fix.tcl,fix_post)
 
 FINAL_FROM := $(if $(filter 1,$(FIX_ROUND)),16_fix,15_swap)
 $(OUT)/stamps/final: FORCE $(OUT)/$(FINAL_FROM).odb

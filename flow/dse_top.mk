@@ -133,12 +133,11 @@ export PORT_TRIM_SKIP := clk ctrl_clk scan_en scan_in*
 # the top did with the views (-1.3 ps flat) and hold from its slot_data pins 19.7 ps worse
 # (-2.6 ps flat); it also takes out V8 array pairs of the grid and routes again the wires
 # at partition edges (full pass 16: 2,309 V8 markers, seven edge markers)
-# Off: its first run on full pass 16's top (runs/routing.rst, Top, fix stage trial) removed
-# the via pairs, met the port band and the boundary margins on estimates, but its router
-# put the seven edge nets' M7 to M6 drops just inside lane 0's east edge again, outside the
-# obstructions of 2 um around the old places, and ended with 8 markers; the stage is not
-# in the top's build until its edge obstructions cover the whole edge
-export FIX_ROUND :=
+# The stage closes M7 and M6 along each partition's whole west and east sides while its
+# router runs, moves the edge nets' cells and its new cells 3 um off those sides, and
+# ends with a second pass on the extraction of its routed database for hold; its runs on
+# full pass 16's top are in runs/routing.rst (Top, fix stage)
+export FIX_ROUND := 1
 export FIX_PORT_SKIP := clk ctrl_clk scan_en
 export FIX_BOUNDARY_SETUP_PS := 70
 export FIX_BOUNDARY_HOLD_PS := 30

@@ -24,19 +24,23 @@
 #     FIX_BOUNDARY_HOLD_PS of hold slack at the slow corner gets delay buffers ahead of it.
 #  4. edge wires: top wires and vias on a layer that a partition obstructs, within twice
 #     that layer's spacing of the partition's outline, on nets that do not connect to that
-#     partition, are routed again, with obstructions on that layer and on the layer above
-#     along that stretch of the edge while the router runs (full pass 16's top: six M6
-#     shorts where M7 wires just inside lane 0's east edge dropped to M6 in its obstruction,
-#     and one M2 spacing marker 18 nm outside the filter's east edge).
-# Then hold and setup repair as in an ECO round, legalisation of the new cells alone, and
-# detailed routing of the nets that changed or cross a new cell.
+#     partition, are routed again (full pass 16's top: six M6 shorts where M7 wires just
+#     inside lane 0's east edge dropped to M6 in its obstruction, and one M2 spacing marker
+#     18 nm outside the filter's east edge). While the router runs, M7 and M6 are closed
+#     along each partition's whole west and east sides (strips, below), and local boxes
+#     stand at edge shapes of other layers; the edge nets' cells and the new cells move off
+#     those sides (fix_edge_clear).
+# Then hold and setup repair as in an ECO round, legalisation of the new and moved cells
+# alone, and detailed routing of the nets that changed or cross a new cell. A second pass,
+# in a process of its own after an extraction of that routed database, repairs hold on the
+# extracted wires (FIX_PASS = post, below); the Makefile runs the three processes.
 
 set repair_corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
 if {$::env(ECO_CLOCK_DRIVER)} {
   set ::env(SIGNOFF_MODE) func
 }
-set report [open $out/reports/fix.txt [expr {[info exists ::env(FIX_ROUTE_RESUME)] ? "a" : "w"}]]
+set report [open $out/reports/fix.txt [expr {[info exists ::env(FIX_ROUTE_RESUME)] || [info exists ::env(FIX_PASS)] ? "a" : "w"}]]
 proc note {text} {
   puts $::report $text
   flush $::report
@@ -50,13 +54,18 @@ proc ps {value} {
 # u_output.skid_data[123]_reg/SE, 80% into the first pass); that instance's nets then lose
 # their wires, and routing begins again in a new process on the saved database, with the
 # obstructions still in it, as the ECO rounds do (flow/eco.tcl).
+proc fix_setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
 proc fix_route {block attempt} {
   global out
+  set name [fix_setting FIX_NAME fix]
+  set output [fix_setting FIX_OUTPUT 16_fix]
   set iterations [expr {$::env(ECO_ROUTE_ITERATIONS) ne "" ? $::env(ECO_ROUTE_ITERATIONS) : $::env(ROUTE_ITERATIONS)}]
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
   set route_log ""
-  set failed [catch {tee -variable route_log [list detailed_route -output_drc $out/reports/fix_drc.rpt \
+  set failed [catch {tee -variable route_log [list detailed_route -output_drc $out/reports/${name}_drc.rpt \
       -droute_end_iter $iterations -verbose 1]} message]
   if {!$failed} {
     return
@@ -74,19 +83,21 @@ proc fix_route {block attempt} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set resume 16_fix_resume[expr {$attempt + 1}].odb
+  set resume ${output}_resume[expr {$attempt + 1}].odb
   save_stage $resume
   note "routing again without the wires at [$inst getName] (no access point at $pin_name), in a new process on $resume"
   close $::report
-  file delete -force $out/16_fix.odb
+  file delete -force $out/$output.odb
   exec env FIX_ROUTE_RESUME=$resume FIX_ROUTE_ATTEMPT=[expr {$attempt + 1}] \
     openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/fix.tcl >@ stdout 2>@ stderr &
   exit
 }
 
-# obstructions off, antennas, the edge check on the new wires, and the stage's database
+# obstructions off, antennas, the edge check on the new wires, and the pass's database
 proc fix_finish {block} {
   global out
+  set name [fix_setting FIX_NAME fix]
+  set output [fix_setting FIX_OUTPUT 16_fix]
   set dbu [$block getDefUnits]
   set boxes {}
   set file [open $out/reports/fix_obstructions.txt]
@@ -96,18 +107,19 @@ proc fix_finish {block} {
     }
   }
   close $file
-  set removed 0
+  set found 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[lsearch -exact $boxes "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"] >= 0} {
       odb::dbObstruction_destroy $obstruction
-      incr removed
+      incr found
     }
   }
-  if {$removed != [llength $boxes]} {
-    error "fix: [llength $boxes] edge obstructions were made, $removed found again"
+  if {$found != [llength $boxes]} {
+    error "fix: [llength $boxes] edge obstructions were made, $found found again"
   }
-  check_antennas -report_file $out/reports/fix_antennas.txt
+  note "edge obstructions removed: $found"
+  check_antennas -report_file $out/reports/${name}_antennas.txt
   set left [fix_edge_shapes $block]
   note "edge wires after routing: [llength $left] shapes"
   foreach item $left {
@@ -116,7 +128,7 @@ proc fix_finish {block} {
       [expr {$xl / double($dbu)}] [expr {$yl / double($dbu)}] [expr {$xh / double($dbu)}] [expr {$yh / double($dbu)}]]
   }
   close $::report
-  save_stage 16_fix.odb
+  save_stage $output.odb
 }
 
 proc fix_partitions {block} {
@@ -225,12 +237,391 @@ proc fix_edge_shapes {block} {
   }
   return $found
 }
+# nets and cells before the changes, as in an ECO round (flow/eco.tcl)
+proc fix_layout_name {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {_ASAP7_75t} name
+  return $name
+}
+proc fix_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [fix_layout_name [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+# wires that go: changed nets, nets whose M1 or M2 shapes cross a new or resized cell, and
+# the edge nets
+proc fix_crossing_nets {block moved} {
+  set bin 4000
+  set margin 40
+  set cells [dict create]
+  foreach name $moved {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set xl [expr {[$box xMin] - $margin}]
+    set yl [expr {[$box yMin] - $margin}]
+    set xh [expr {[$box xMax] + $margin}]
+    set yh [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$xl / $bin}]} {$bx <= $xh / $bin} {incr bx} {
+      for {set by [expr {$yl / $bin}]} {$by <= $yh / $bin} {incr by} {
+        dict lappend cells "$bx,$by" [list $xl $yl $xh $yh]
+      }
+    }
+  }
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit 0
+    $path_itr begin [$net getWire]
+    while {!$hit && [$path_itr getNextPath $path]} {
+      while {!$hit && [$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[lindex [fix_shape_layers $shape] 0] ni {M1 M2}} {
+          continue
+        }
+        set xl [$shape xMin]
+        set yl [$shape yMin]
+        set xh [$shape xMax]
+        set yh [$shape yMax]
+        for {set bx [expr {$xl / $bin}]} {!$hit && $bx <= $xh / $bin} {incr bx} {
+          for {set by [expr {$yl / $bin}]} {!$hit && $by <= $yh / $bin} {incr by} {
+            if {![dict exists $cells "$bx,$by"]} {
+              continue
+            }
+            foreach cell [dict get $cells "$bx,$by"] {
+              lassign $cell cxl cyl cxh cyh
+              if {$xl < $cxh && $xh > $cxl && $yl < $cyh && $yh > $cyl} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+# legalise new and resized cells alone (flow/eco.tcl)
+proc fix_legalize {block before_masters {free {}}} {
+  set held {}
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $before_masters $name] && [fix_layout_name [dict get $before_masters $name]] eq [fix_layout_name $master] &&
+          [lsearch -exact $free $name] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      } else {
+        lappend moved $name
+      }
+    }
+  }
+  if {[llength $moved]} {
+    set_placement_padding -instances [get_cells $moved] -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  return $moved
+}
+# Cells off the partitions' west and east edges. Every net that the router left in a
+# partition's obstruction in the stage's runs on full pass 16's top (the first trial and the
+# first run with the strips below) had a pin on a cell in the channel within 2 um of lane 0's
+# east edge (x 199.53 to 200.9 um, the edge at 198.342), under the core grid's first pair of
+# M5 rails (199.50 to 199.81 um): its vias up to M7 then had room only on the partition's
+# side. The edge nets' cells and the stage's new cells that stand within FIX_EDGE_CLEAR_UM
+# of such an edge, beside the partition, move out to that distance before legalisation.
+proc fix_net_cells {block net_names} {
+  set names {}
+  foreach net_name $net_names {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]
+    }
+  }
+  return $names
+}
+proc fix_post_hold_names {count} {
+  set names {}
+  for {set i 1} {$i <= $count} {incr i} {
+    lappend names fix_post_hold_$i
+  }
+  return $names
+}
+# the global route's incremental end already takes the wires of the nets that it routed
+# again, among them those of moved cells
+proc fix_destroy_wires {block names} {
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+proc fix_edge_clear {block names} {
+  set clear [expr {round($::env(FIX_EDGE_CLEAR_UM) * [$block getDefUnits])}]
+  set parts {}
+  foreach inst [fix_partitions $block] {
+    set box [$inst getBBox]
+    lappend parts [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set moved {}
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach part $parts {
+      lassign $part part_name pxl pyl pxh pyh
+      if {[$box yMax] <= $pyl || [$box yMin] >= $pyh} {
+        continue
+      }
+      set x ""
+      if {[$box xMin] >= $pxh && [$box xMin] < $pxh + $clear} {
+        set x [expr {$pxh + $clear}]
+        set side east
+      } elseif {[$box xMax] <= $pxl && [$box xMax] > $pxl - $clear} {
+        set x [expr {$pxl - $clear - [$box getDX]}]
+        set side west
+      }
+      if {$x ne ""} {
+        set from [$box xMin]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [lindex [$inst getLocation] 1]
+        lappend moved $name
+        note [format "  %s: %.3f um from %s's %s edge, moved to %.3f um" $name \
+          [expr {abs(($side eq "east" ? $from - $pxh : $pxl - [$box xMax])) / double([$block getDefUnits])}] $part_name $side \
+          [expr {$clear / double([$block getDefUnits])}]]
+        break
+      }
+    }
+  }
+  return $moved
+}
+# the top's layers as in the global route stage, and the incremental route begins
+proc fix_grt_start {} {
+  if {$::env(ROUTE_SHADOW_LAYER) ne ""} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_SHADOW_LAYER) \
+      -clock $::env(MIN_CLOCK_LAYER)-$::env(ROUTE_SHADOW_LAYER)
+    foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_global_routing_layer_adjustment $::env(ROUTE_SHADOW_LAYER) 1.0
+  }
+  source $::env(FLOW_DIR)/edge_band.tcl
+  edge_band_apply
+  source $::env(FLOW_DIR)/grt_overflow.tcl
+  global_route -start_incremental {*}[grt_flags]
+}
 # a new process that only routes again, on the database that the stopped one saved
 if {[info exists ::env(FIX_ROUTE_RESUME)]} {
   load_stage $::env(FIX_ROUTE_RESUME)
   file delete $out/$::env(FIX_ROUTE_RESUME)
   fix_route [ord::get_db_block] $::env(FIX_ROUTE_ATTEMPT)
   fix_finish [ord::get_db_block]
+  exit
+}
+
+# ---------------------------------------------------------------------------------------
+# Second pass (FIX_PASS = post), in a process of its own after the extraction of the first
+# pass's routed database (FIX_INPUT): the first pass judges its new clock buffers and delay
+# buffers on estimates for the nets that it changed, and in its first trial on full pass 16's
+# top those read 15 ps early at FF on a clock net of 197 um of wire, which left hold at -4.3 ps at
+# sign-off. Here, on extracted wires, each endpoint with less than FIX_POST_HOLD_PS of hold at
+# either corner gets a delay buffer at its pin where its setup slack at SS is at least
+# FIX_POST_SETUP_PS, for up to three rounds; the port registers' distances from their mean
+# are read again. Nets that changed, nets that cross a new cell and wires left at a
+# partition's edge are routed again within the first pass's edge obstructions, which then go.
+proc fix_restore_obstructions {block} {
+  global out
+  set tech [ord::get_db_tech]
+  set file [open $out/reports/fix_obstructions.txt]
+  set made {}
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name xl yl xh yh
+    lappend made [odb::dbObstruction_create $block [$tech findLayer $name] $xl $yl $xh $yh]
+  }
+  close $file
+  return $made
+}
+# the worst path over all path groups
+proc fix_worst {kind corner} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if {$worst eq ""} {
+    return "none"
+  }
+  lassign $worst slack start end
+  return "[ps $slack] ps ($start -> $end)"
+}
+if {[fix_setting FIX_PASS edit] eq "post"} {
+  set fix_input $::env(FIX_INPUT)
+  load_stage $fix_input.odb
+  if {$::env(ECO_SIZING_CELLS) ne ""} {
+    unset_dont_use $::env(ECO_SIZING_CELLS)
+  }
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  foreach corner $repair_corners {
+    read_spef -corner $corner $out/$fix_input.spef
+  }
+  est::set_parasitics_src placement
+  note ""
+  note "second pass: $fix_input.odb with its extraction"
+  foreach corner $repair_corners {
+    note "  extracted, $corner: setup [fix_worst max $corner], hold [fix_worst min $corner]"
+  }
+  source $::env(FLOW_DIR)/port_trim.tcl
+  set groups [dict create]
+  dict for {name inst} [port_trim_registers $block $::env(FIX_PORT_SKIP)] {
+    dict set groups [port_trim_root $inst] $name $inst
+  }
+  dict for {root insts} $groups {
+    set mean [port_trim_mean [port_trim_arrivals $insts]]
+    set worst 0.0
+    set worst_name ""
+    dict for {name inst} $insts {
+      set distance [expr {abs([port_trim_arrival $inst CLK] - $mean)}]
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_name [$inst getName]
+      }
+    }
+    note "  extracted: port registers of $root, mean [ps $mean] ps at SS, farthest [ps $worst] ps from it ($worst_name)"
+  }
+
+  set before_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set before [$net getName] [fix_signature $net]
+    }
+  }
+  set edge_shapes [fix_edge_shapes $block]
+  set edge_nets [lsort -unique [lmap item $edge_shapes {lindex $item 0}]]
+  note "  edge wires of the first pass: [llength $edge_shapes] shapes on [llength $edge_nets] nets"
+
+  fix_grt_start
+
+  set delayed 0
+  set skipped [dict create]
+  for {set round 1} {$round <= 3} {incr round} {
+    # ends and slacks are read out before the setup of each is asked for
+    set ends [dict create]
+    foreach corner $repair_corners {
+      foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+          -endpoint_path_count 1 -slack_max $::env(FIX_POST_HOLD_PS)] {
+        set end [get_property $path endpoint]
+        if {[get_property $end is_port]} {
+          continue
+        }
+        set end_name [get_full_name $end]
+        set slack [get_property $path slack]
+        if {![dict exists $ends $end_name] || $slack < [lindex [dict get $ends $end_name] 1]} {
+          dict set ends $end_name [list $corner $slack]
+        }
+      }
+    }
+    set work {}
+    dict for {end_name item} $ends {
+      if {[dict exists $skipped $end_name]} {
+        continue
+      }
+      set setup_paths [find_timing_paths -path_delay max -corner slow -to [get_pins $end_name] -group_path_count 1 -endpoint_path_count 1]
+      set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
+      lappend work [list $end_name {*}$item $setup]
+    }
+    if {![llength $work]} {
+      break
+    }
+    foreach item $work {
+      lassign $item end_name corner slack setup
+      if {$setup < $::env(FIX_POST_SETUP_PS)} {
+        dict set skipped $end_name 1
+        note "  round $round: $end_name, [ps $slack] ps of hold at [string toupper [string index $corner 0]]: left, [ps $setup] ps of setup at SS"
+        continue
+      }
+      set pin [get_pins $end_name]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      incr delayed
+      insert_buffer -buffer_cell $::env(FIX_HOLD_BUFFER) -load_pins $pin \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name fix_post_hold_$delayed -net_name fix_post_hold_${delayed}_net
+      note "  round $round: $end_name, [ps $slack] ps of hold at [expr {$corner eq "slow" ? "SS" : "FF"}], [ps $setup] ps of setup at SS: fix_post_hold_$delayed"
+    }
+  }
+  note "  delay buffers: $delayed, endpoints left: [dict size $skipped]"
+  foreach corner $repair_corners {
+    note "  after, on estimates for the new nets, $corner: setup [fix_worst max $corner], hold [fix_worst min $corner]"
+  }
+  set cleared [fix_edge_clear $block [concat [fix_post_hold_names $delayed] [fix_net_cells $block $edge_nets]]]
+  note "  cells moved off partition edges: [llength $cleared]"
+  set moved [fix_legalize $block $before_masters $cleared]
+  grt_route $out/reports/congestion_fix_post.rpt -end_incremental
+
+  set reroute [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [fix_signature $net]} {
+      dict set reroute $name 1
+    }
+  }
+  set changed [dict size $reroute]
+  foreach name [concat [fix_crossing_nets $block $moved] $edge_nets] {
+    dict set reroute $name 1
+  }
+  if {![dict size $reroute] && !$delayed && ![llength $cleared]} {
+    # nothing changed: the first pass's database stands
+    note "  nothing to route again"
+    check_antennas -report_file $out/reports/fix_post_antennas.txt
+    close $::report
+    save_stage [fix_setting FIX_OUTPUT 16_fix].odb
+    exit
+  }
+  fix_destroy_wires $block [dict keys $reroute]
+  note "  wires of [dict size $reroute] nets go ($changed changed nets still wired, [llength $edge_nets] edge nets, the rest crossing new cells)"
+  note "  edge obstructions again while the router runs: [llength [fix_restore_obstructions $block]]"
+  fix_route $block 1
+  fix_finish $block
   exit
 }
 
@@ -311,21 +702,6 @@ if {$pairs != 0} {
 
 # ---------------------------------------------------------------------------------------
 # nets and cells before the changes, as in an ECO round (flow/eco.tcl)
-proc fix_layout_name {master_name} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {_ASAP7_75t} name
-  return $name
-}
-proc fix_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [fix_layout_name [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
 set before_masters [dict create]
 foreach inst [$block getInsts] {
   dict set before_masters [$inst getName] [[$inst getMaster] getName]
@@ -350,18 +726,7 @@ foreach item $edge_shapes {
 
 # ---------------------------------------------------------------------------------------
 # the top's layers as in the global route stage, and the incremental route begins
-if {$::env(ROUTE_SHADOW_LAYER) ne ""} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_SHADOW_LAYER) \
-    -clock $::env(MIN_CLOCK_LAYER)-$::env(ROUTE_SHADOW_LAYER)
-  foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  set_global_routing_layer_adjustment $::env(ROUTE_SHADOW_LAYER) 1.0
-}
-source $::env(FLOW_DIR)/edge_band.tcl
-edge_band_apply
-source $::env(FLOW_DIR)/grt_overflow.tcl
-global_route -start_incremental {*}[grt_flags]
+fix_grt_start
 
 # ---------------------------------------------------------------------------------------
 # 2 and 3: registers to an earlier clock
@@ -434,7 +799,10 @@ foreach item $boundary_setup {
 
 # a register that moves hangs on a new buffer of its leaf buffer's master, driven from the
 # net ahead of that leaf buffer and placed at the middle of the registers that it takes;
-# registers of one leaf farther apart than FIX_CLOCK_REACH_UM take buffers of their own
+# registers of one leaf farther apart than FIX_CLOCK_REACH_UM take buffers of their own.
+# A buffer beside that net's driver instead, which loads the net with its pin alone, was
+# tried on full pass 16's top: its wire of about 190 um to the registers gave 194 ps of
+# clock slew at TT at sign-off (limit 60 ps).
 proc fix_leaf_driver {inst} {
   set net [[$inst findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
@@ -483,6 +851,7 @@ dict for {leaf_name list} $clusters {
   set parent [[$leaf findITerm A] getNet]
   foreach cluster $list {
     lassign $cluster cx cy members
+    set master [$leaf getMaster]
     set x 0
     set y 0
     foreach inst $members {
@@ -493,7 +862,7 @@ dict for {leaf_name list} $clusters {
     set x [expr {$x / [llength $members]}]
     set y [expr {$y / [llength $members]}]
     incr moved_clock
-    set buffer [odb::dbInst_create $block [$leaf getMaster] fix_clock_$moved_clock]
+    set buffer [odb::dbInst_create $block $master fix_clock_$moved_clock]
     set net [odb::dbNet_create $block fix_clock_${moved_clock}_net]
     if {$buffer eq "NULL" || $net eq "NULL"} {
       error "fix: fix_clock_$moved_clock exists"
@@ -509,7 +878,7 @@ dict for {leaf_name list} $clusters {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend new_cells [$buffer getName]
-    note "  fix_clock_$moved_clock ([[$leaf getMaster] getName]) from [$parent getName], ahead of $leaf_name, for [join [lmap inst $members {$inst getName}] {, }]"
+    note "  fix_clock_$moved_clock ([$master getName]) from [$parent getName], ahead of $leaf_name, for [join [lmap inst $members {$inst getName}] {, }]"
   }
 }
 global_connect
@@ -578,97 +947,17 @@ dict for {root insts} $groups {
   note "  after: port registers of $root, mean [ps $mean] ps, farthest [ps $worst] ps from it ($worst_name)"
 }
 
-# legalise new and resized cells alone (flow/eco.tcl)
-set held {}
-set moved {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $before_masters $name] && [fix_layout_name [dict get $before_masters $name]] eq [fix_layout_name $master]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    } else {
-      lappend moved $name
-    }
-  }
-}
-if {[llength $moved]} {
-  set_placement_padding -instances [get_cells $moved] -left 1 -right 1
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+# legalise new and resized cells alone (flow/eco.tcl), with the cells off the edges
+set edge_cells [concat $new_cells [fix_net_cells $block $edge_nets]]
+set cleared [fix_edge_clear $block $edge_cells]
+note "cells moved off partition edges: [llength $cleared]"
+set moved [fix_legalize $block $before_masters $cleared]
 note "cells new or resized: [llength $moved]"
 
 grt_route $out/reports/congestion_fix.rpt -end_incremental
 
-# wires that go: changed nets, nets whose M1 or M2 shapes cross a new or resized cell, and
-# the edge nets
-proc fix_crossing_nets {block moved} {
-  set bin 4000
-  set margin 40
-  set cells [dict create]
-  foreach name $moved {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set xl [expr {[$box xMin] - $margin}]
-    set yl [expr {[$box yMin] - $margin}]
-    set xh [expr {[$box xMax] + $margin}]
-    set yh [expr {[$box yMax] + $margin}]
-    for {set bx [expr {$xl / $bin}]} {$bx <= $xh / $bin} {incr bx} {
-      for {set by [expr {$yl / $bin}]} {$by <= $yh / $bin} {incr by} {
-        dict lappend cells "$bx,$by" [list $xl $yl $xh $yh]
-      }
-    }
-  }
-  set path_itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set hit 0
-    $path_itr begin [$net getWire]
-    while {!$hit && [$path_itr getNextPath $path]} {
-      while {!$hit && [$path_itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[lindex [fix_shape_layers $shape] 0] ni {M1 M2}} {
-          continue
-        }
-        set xl [$shape xMin]
-        set yl [$shape yMin]
-        set xh [$shape xMax]
-        set yh [$shape yMax]
-        for {set bx [expr {$xl / $bin}]} {!$hit && $bx <= $xh / $bin} {incr bx} {
-          for {set by [expr {$yl / $bin}]} {!$hit && $by <= $yh / $bin} {incr by} {
-            if {![dict exists $cells "$bx,$by"]} {
-              continue
-            }
-            foreach cell [dict get $cells "$bx,$by"] {
-              lassign $cell cxl cyl cxh cyh
-              if {$xl < $cxh && $xh > $cxl && $yl < $cyh && $yh > $cyl} {
-                set hit 1
-                break
-              }
-            }
-          }
-        }
-      }
-    }
-    if {$hit} {
-      lappend found [$net getName]
-    }
-  }
-  return $found
-}
+# wires that go: changed nets, nets whose M1 or M2 shapes cross a new or resized cell
+# (fix_crossing_nets), and the edge nets
 set reroute [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -771,11 +1060,187 @@ proc fix_edge_obstructions {block shapes} {
   }
   return $made
 }
-foreach name [dict keys $reroute] {
-  odb::dbWire_destroy [[$block findNet $name] getWire]
+# strips along whole sides: on each partition's highest obstructed layer that has an open
+# layer above it within the top's routing layers (M6 under M7 at the top), along the sides
+# that run with the layer above's direction (west and east for M7), the layer above is
+# closed from FIX_EDGE_INSIDE_UM inside the side to twice its spacing and a width outside,
+# and the obstructed layer outside alone, over the side's whole length, less windows where a
+# supply shape of that layer stands. The local boxes of the fix stage's first trial on full
+# pass 16's top held the edge nets off their old places, and six of them dropped from M7 to
+# M6 at the same edge again, at other places along it: with the strips no M7 track within
+# reach of the side can drop to M6. Other nets with wires or vias of those layers in a strip
+# are routed again too.
+proc fix_edge_strips {block} {
+  set dbu [$block getDefUnits]
+  set tech [ord::get_db_tech]
+  set inside [expr {round($::env(FIX_EDGE_INSIDE_UM) * $dbu)}]
+  set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set strips {}
+  foreach inst [fix_partitions $block] {
+    set obstructed [dict create]
+    foreach item [fix_obstructions $inst] {
+      dict set obstructed [lindex $item 0] [lrange $item 2 5]
+    }
+    set chosen ""
+    set chosen_level 0
+    dict for {name box} $obstructed {
+      set level [[$tech findLayer $name] getRoutingLevel]
+      if {$level + 1 > $top_level} {
+        continue
+      }
+      set above [$tech findRoutingLayer [expr {$level + 1}]]
+      if {$above eq "NULL" || [dict exists $obstructed [$above getName]] || $level <= $chosen_level} {
+        continue
+      }
+      set chosen $name
+      set chosen_level $level
+    }
+    if {$chosen eq ""} {
+      continue
+    }
+    lassign [dict get $obstructed $chosen] pxl pyl pxh pyh
+    set layer [$tech findLayer $chosen]
+    set above [$tech findRoutingLayer [expr {$chosen_level + 1}]]
+    foreach target [list $above $layer] {
+      set out [expr {2 * [$target getSpacing] + [$target getWidth]}]
+      set in [expr {$target eq $above ? $inside : 0}]
+      if {[$above getDirection] eq "VERTICAL"} {
+        lappend strips [list [$target getName] [$inst getName] west \
+          [expr {$pxl - $out}] [expr {$pyl - $out}] [expr {$pxl + $in}] [expr {$pyh + $out}]]
+        lappend strips [list [$target getName] [$inst getName] east \
+          [expr {$pxh - $in}] [expr {$pyl - $out}] [expr {$pxh + $out}] [expr {$pyh + $out}]]
+      } else {
+        lappend strips [list [$target getName] [$inst getName] south \
+          [expr {$pxl - $out}] [expr {$pyl - $out}] [expr {$pxh + $out}] [expr {$pyl + $in}]]
+        lappend strips [list [$target getName] [$inst getName] north \
+          [expr {$pxl - $out}] [expr {$pyh - $in}] [expr {$pxh + $out}] [expr {$pyh + $out}]]
+      }
+    }
+  }
+  # windows along each strip where a supply shape of its layer meets it
+  set windows [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$box getTechLayer] getName]]
+        }
+        for {set i 0} {$i < [llength $strips]} {incr i} {
+          lassign [lindex $strips $i] name inst_name side sxl syl sxh syh
+          if {[lsearch -exact $layers $name] < 0 || [$box xMin] >= $sxh || [$box xMax] <= $sxl ||
+              [$box yMin] >= $syh || [$box yMax] <= $syl} {
+            continue
+          }
+          set gap [expr {2 * [[$tech findLayer $name] getSpacing]}]
+          if {$side in {west east}} {
+            dict lappend windows $i [list [expr {[$box yMin] - $gap}] [expr {[$box yMax] + $gap}]]
+          } else {
+            dict lappend windows $i [list [expr {[$box xMin] - $gap}] [expr {[$box xMax] + $gap}]]
+          }
+        }
+      }
+    }
+  }
+  set pieces {}
+  for {set i 0} {$i < [llength $strips]} {incr i} {
+    lassign [lindex $strips $i] name inst_name side sxl syl sxh syh
+    set vertical [expr {$side in {west east}}]
+    set from [expr {$vertical ? $syl : $sxl}]
+    set to [expr {$vertical ? $syh : $sxh}]
+    set cuts [expr {[dict exists $windows $i] ? [lsort -integer -index 0 [dict get $windows $i]] : {}}]
+    set at $from
+    set count 0
+    foreach cut [concat $cuts [list [list $to $to]]] {
+      lassign $cut lo hi
+      if {$lo > $at} {
+        set end [expr {min($lo, $to)}]
+        if {$vertical} {
+          lappend pieces [list $name $inst_name $side $sxl $at $sxh $end]
+        } else {
+          lappend pieces [list $name $inst_name $side $at $syl $end $syh]
+        }
+        incr count
+      }
+      set at [expr {max($at, $hi)}]
+      if {$at >= $to} {
+        break
+      }
+    }
+    note [format "  strip %s at %s's %s side, (%.3f %.3f) to (%.3f %.3f) um: %d pieces, %d supply windows" \
+      $name $inst_name $side [expr {$sxl / double($dbu)}] [expr {$syl / double($dbu)}] \
+      [expr {$sxh / double($dbu)}] [expr {$syh / double($dbu)}] $count \
+      [expr {[dict exists $windows $i] ? [llength [dict get $windows $i]] : 0}]]
+  }
+  return $pieces
 }
-set obstructions [fix_edge_obstructions $block $edge_shapes]
-note "edge obstructions while the router runs: [llength $obstructions]"
+# nets other than supplies with a wire or via of a piece's layer inside it
+proc fix_strip_nets {block pieces} {
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit 0
+    $path_itr begin [$net getWire]
+    while {!$hit && [$path_itr getNextPath $path]} {
+      while {!$hit && [$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set layers [fix_shape_layers $shape]
+        foreach piece $pieces {
+          lassign $piece name inst_name side bxl byl bxh byh
+          if {[lsearch -exact $layers $name] >= 0 && [$shape xMin] < $bxh && [$shape xMax] > $bxl &&
+              [$shape yMin] < $byh && [$shape yMax] > $byl} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+note "edge strips while the router runs:"
+set strip_pieces [fix_edge_strips $block]
+set strip_layers [lsort -unique [lmap piece $strip_pieces {lindex $piece 0}]]
+set strip_nets [fix_strip_nets $block $strip_pieces]
+set added 0
+foreach name $strip_nets {
+  if {![dict exists $reroute $name]} {
+    dict set reroute $name 1
+    incr added
+  }
+}
+note "strip pieces: [llength $strip_pieces] on [join $strip_layers {, }]; nets with wires in them: [llength $strip_nets], $added of them not yet routed again"
+
+fix_destroy_wires $block [dict keys $reroute]
+# the local boxes now only for edge shapes on layers that the strips leave open
+set local_shapes {}
+foreach item $edge_shapes {
+  if {[lsearch -exact $strip_layers [lindex $item 1]] < 0} {
+    lappend local_shapes $item
+  }
+}
+set obstructions [fix_edge_obstructions $block $local_shapes]
+foreach piece $strip_pieces {
+  lassign $piece name inst_name side bxl byl bxh byh
+  lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $bxl $byl $bxh $byh]
+}
+note "edge obstructions while the router runs: [llength $obstructions], [llength $strip_pieces] of them strip pieces"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -208,3 +208,11 @@ export FIX_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 export FIX_VIA_GAP_UM := 0.06
 export FIX_EDGE_SPAN_UM := 1.0
 export FIX_EDGE_INSIDE_UM := 0.4
+# cells of edge nets and new cells keep this far from a partition's west and east edges
+export FIX_EDGE_CLEAR_UM := 3.0
+# the second pass, on extracted wires: hold below this at either corner gets a delay buffer
+# where setup keeps FIX_POST_SETUP_PS at SS. The margin is small, since the extraction is
+# sign-off's own to within a tenth of a picosecond (the fix stage's first trial: -4.31 ps
+# at FF both ways) and repair before kept 10 ps on estimates
+export FIX_POST_HOLD_PS := 5
+export FIX_POST_SETUP_PS := 40
