@@ -526,5 +526,35 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 8
      - not read
      - not read
+   * - fix stage, second run
+     - ``dse_top``
+     - strips, port registers' buffers beside their net's driver; first pass routed (14 markers at lane 0's east edge), its database to final in a scratch folder; second pass stopped; not in the build
+     - +34.6 extracted, +34.6 sign-off (not recorded)
+     - 0
+     - +6.7 extracted, +6.5 sign-off (FF)
+     - 0
+     - 14
+     - not read
+     - not read
+   * - fix stage, third run
+     - ``dse_top``
+     - as the second, with edge cells 3 um off; first pass routed to 0 markers, ``reg_addr[5]_reg`` 66.0 ps after the port-register mean on its extraction; second pass stopped; not in the build
+     - +34.7 extracted
+     - 0
+     - -10.1 extracted (FF)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - fix stage, fourth run
+     - ``dse_top``
+     - the stage as committed, in the top's build: first pass (5 markers), extraction, second pass (3 delay buffers, 6 markers), final
+     - +34.7 final
+     - 0 final
+     - -0.2 extracted after the first pass (FF), +6.4 final
+     - 0
+     - 6
+     - not read
+     - not read
 
 Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the sixteen full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.

@@ -6,7 +6,7 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off; the lane and the filter sign off, the top is open on port skew, seven routing markers and V8 spacing in its grid, and flat timing misses by 1.3 ps of setup and 2.6 ps of hold.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (off at the top), a threshold swap on the routed database, fill and stream-out (runs/routing.rst). The ECO rounds time a level with the clock port's driving cell that sign-off adds, except in the filter, whose round met sign-off only without it (`ECO_CLOCK_DRIVER`). Full pass 16 registers each link word once in the lane before its link FIFO, so that the FIFO's entry clock gates no longer take their enables from the `lnk_` ports, where every lane from full pass 12 to full pass 15 had missed setup. The lane of full pass 16 and the filter of full pass 15 end in SIGNOFF PASS. The top of full pass 16, built from synthesis against them, meets timing at sign-off (setup +35.0 ps at SS, hold +6.5 ps at FF) and passes electrical, ir, lvs, equiv, gatesim and the rest, but its port skew on `clk` is 56.7 ps against 47.2 (3 of 579 port registers, `reg_addr[5]_reg` late), its router left six M6 shorts at lane 0's east edge and one M2 spacing marker at the filter's, and drc finds 2,309 V8 spacing markers in its grid's via arrays (runs/signoff.rst). The three RTL mends of full pass 13 stand (in_ready no longer counts beats past a possible page end as free of data, four-beat data buffers at the top for the rate at the input bound, a four-entry command queue in the lane against the page-change bubble), each with a testbench case that failed before it. RTL freeze is declared (doc/plan.rst), and nine RTL changes have been made since, each for a failing run, report or test. `make signoff` has not run end to end, because a build from an empty folder takes longer than one session. A fix stage after the swap (flow/fix.tcl: V8 array pairs of the grid, port registers including the scan chain heads and boundary paths to earlier clocks or delays, edge wires routed again) was run once on the top of full pass 16 and ended with 8 markers, its edge nets dropping from M7 to M6 inside lane 0's east edge again; it is off in the top's settings (`FIX_ROUND`) and not in the top's build, and its result was not signed off (runs/routing.rst, Top, fix stage trial). The late change has not started.
+**Status: not signed off; the lane and the filter sign off, the top is open on port skew (55.5 ps at SS against 47.2) and six routing markers at lane 0's east edge; flat timing passes.** The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (off at the top), a threshold swap on the routed database, at the top a fix stage (V8 array pairs of the grid, late port registers and boundary paths to earlier clocks or delays, edge wires routed again within strips that close M7 and M6 along the partitions' sides, and a second pass for hold on the extracted wires), fill and stream-out (runs/routing.rst). The ECO rounds time a level with the clock port's driving cell that sign-off adds, except in the filter, whose round met sign-off only without it (`ECO_CLOCK_DRIVER`). Full pass 16 registers each link word once in the lane before its link FIFO, so that the FIFO's entry clock gates no longer take their enables from the `lnk_` ports, where every lane from full pass 12 to full pass 15 had missed setup. The lane of full pass 16 and the filter of full pass 15 end in SIGNOFF PASS. The top of full pass 16, built from synthesis against them and taken through the fix stage, meets timing at sign-off (setup +34.6 ps at SS, hold +6.4 ps at FF), finds no drc marker (the V8 spacing markers of full pass 16 are gone), passes electrical, clock slew, ir, lvs, equiv, gatesim and the rest, and passes flat timing with the partitions' netlists (setup +10.3 ps and hold +11.2 ps at SS, hold +3.6 ps at FF); its port skew on `clk` is 55.5 ps against 47.2 (2 of 579 port registers at SS, `reg_addr[5]_reg` late, a scan chain head at the far end of a clock net of 197 um of wire, which three attempts have not brought in), and its router left two nets, `net4353` and `net12186`, with via stacks inside lane 0's east edge (six markers) (runs/signoff.rst). The three RTL mends of full pass 13 stand (in_ready no longer counts beats past a possible page end as free of data, four-beat data buffers at the top for the rate at the input bound, a four-entry command queue in the lane against the page-change bubble), each with a testbench case that failed before it. RTL freeze is declared (doc/plan.rst), and nine RTL changes have been made since, each for a failing run, report or test. `make signoff` has not run end to end, because a build from an empty folder takes longer than one session. The late change has not started.
 
 ## Targets and results
 
@@ -14,8 +14,8 @@ Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 16
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | lane +15.1 ps at sign-off (full pass 16); filter +2.0 ps at sign-off (full pass 15); top +35.0 ps at sign-off (full pass 16, with the partitions timed by their views); flat -1.3 ps (the top's `reg_addr[3]_reg` into the filter's `reg_rdata[23]_reg`) | full passes 15 and 16 |
-| hold at SS and FF | no violation | lane +8.4 ps at FF at sign-off (full pass 16); filter +3.5 ps at FF at sign-off (full pass 15); top +6.5 ps at FF and +17.1 ps at SS at sign-off (full pass 16); flat -2.6 ps at SS (the filter's `slot_data[144]_reg` into the top's output skid buffer) and +3.1 ps at FF | full passes 15 and 16 |
+| core clock at SS, 0.63 V, 100 C | 943 ps | lane +15.1 ps at sign-off (full pass 16); filter +2.0 ps at sign-off (full pass 15); top +34.7 ps at sign-off (full pass 16 with the fix stage, with the partitions timed by their views); flat +10.3 ps (the top's `reg_addr[6]_reg` into a clock gate enable of the filter) | full passes 15 and 16 |
+| hold at SS and FF | no violation | lane +8.4 ps at FF at sign-off (full pass 16); filter +3.5 ps at FF at sign-off (full pass 15); top +6.4 ps at FF and +23.7 ps at SS at sign-off (full pass 16 with the fix stage); flat +11.2 ps at SS and +3.6 ps at FF | full passes 15 and 16 |
 | control clock | 1,886 ps, synchronous | constrained; top `ctrl_clk` paths +240 ps at placement | placement 2 |
 | stream budgets | 330 ps in and out | in SDC; early sign-off passes | CI |
 | AXI4-Lite and `irq` budgets | 1,040 ps | in SDC; early sign-off passes | CI |
@@ -24,17 +24,17 @@ Timing figures are from placement 2 (runs/placement.rst) and full passes 1 to 16
 | filter decision | at most 9 cycles | 8 cycles, checked by an RTL assertion | bench |
 | starting utilization | lane 52%, filter 54% | 52.0%, 54.0% at floorplan (55%, 57% placed) | placement 2 |
 | channels between partitions | at most 12 um | 10.8 um | placement 2 |
-| SLVT share | at most 35% of cells | lane 437 of 53,652 cells (0.8%, full pass 16), filter 127 of 23,672 (0.5%, full pass 15), top 257 of 34,074 (0.8%, full pass 16) in the final databases (`scripts/check_layout`); 11 cells or fewer per level at placement | full passes 15 and 16, placement 2 |
-| static IR drop | 1% per partition, 2% at the top | lane 0.18% and filter 0.29% at sign-off (full passes 16 and 15); top 1.91% VDD and 1.80% VSS at sign-off, with the bumps as sources (full pass 16) | full passes 15 and 16 |
-| scan chains | at most 1,000 flip-flops, every chain shifts | longest 861 (lane, full pass 16), 842 (filter), 935 (top, full pass 16); shift simulation passes on the final netlists of the lane and the top of full pass 16 and the filter of full pass 15 | full passes 15 and 16 |
+| SLVT share | at most 35% of cells | lane 437 of 53,652 cells (0.8%, full pass 16), filter 127 of 23,672 (0.5%, full pass 15), top 257 of 34,119 (0.8%, full pass 16 with the fix stage) in the final databases (`scripts/check_layout`); 11 cells or fewer per level at placement | full passes 15 and 16, placement 2 |
+| static IR drop | 1% per partition, 2% at the top | lane 0.18% and filter 0.29% at sign-off (full passes 16 and 15); top 1.91% VDD and 1.80% VSS at sign-off, with the bumps as sources (full pass 16 with the fix stage) | full passes 15 and 16 |
+| scan chains | at most 1,000 flip-flops, every chain shifts | longest 861 (lane, full pass 16), 842 (filter), 935 (top, full pass 16 with the fix stage); shift simulation passes on the final netlists of the lane of full pass 16, the top of full pass 16 with the fix stage and the filter of full pass 15 | full passes 15 and 16 |
 | planned cells | lane 20,000, filter 22,000, top 12,000 | 42,812, 17,376 (six terms), 21,524 after synthesis, without the load buffers that the flow removes (full pass 13) | runs/synthesis.rst |
 | mutants caught | 26 of 30, 14 of 20 | top 26 and 19, lane 30 and 18 (four more proved equivalent), filter 30 and 20 (full pass 16's RTL and testbench) | CI |
-| one target latency for every `clk` register | partition registers at the top's mean | flat timing on the final layouts: every group's mean within 47 ps of the mean of all `clk` registers (top +20.3 ps at SS, lane 1 -32.0 ps at FF), port registers within 29.2 ps of their mean; at the top's sign-off, port skew 56.7 ps on `clk` at SS (limit 47.2) at 3 of 579 port registers, `reg_addr[5]_reg` late | full pass 16 |
-| sign-off at every level | SIGNOFF PASS | lane SIGNOFF PASS (full pass 16, 27 checks); filter SIGNOFF PASS (full pass 15, 27 checks, run again in full pass 16); top open (full pass 16): slack, electrical, ir, lvs, equiv, gatesim, mutants and the other checks pass; levels passes; clocks fails on port skew, routing on seven markers and drc on 2,309 V8 spacing markers in the grid's via arrays; SIGNOFF FAIL | full passes 15 and 16 |
-| flat timing across both levels | a figure | FAIL: setup -1.3 ps and hold -2.6 ps at SS, both across the filter's boundary; every other item passes (the top of full pass 16 with the lane's netlist of full pass 16 and the filter's of full pass 15) | full pass 16 |
+| one target latency for every `clk` register | partition registers at the top's mean | flat timing on the final layouts: every group's mean within 47 ps of the mean of all `clk` registers (top +20.2 ps at SS, lane 1 -32.2 ps at FF), port registers within 29.1 ps of their mean; at the top's sign-off, port skew 55.5 ps on `clk` at SS (limit 47.2) at 2 of 579 port registers, `reg_addr[5]_reg` late (full pass 16 with the fix stage) |
+| sign-off at every level | SIGNOFF PASS | lane SIGNOFF PASS (full pass 16, 27 checks); filter SIGNOFF PASS (full pass 15, 27 checks, run again in full pass 16); top open (full pass 16 with the fix stage): 26 checks pass, among them slack, electrical, ir, lvs, equiv, gatesim, mutants and levels; clocks is open on port skew, routing fails on six markers of two nets at lane 0's east edge, and drc failed only on its pending V8 row, which is removed; SIGNOFF FAIL | full passes 15 and 16 |
+| flat timing across both levels | a figure | PASS: setup +10.3 ps and hold +11.2 ps at SS, hold +3.6 ps at FF, every latency group and the port registers within their limits (the top of full pass 16 with the fix stage, with the lane's netlist of full pass 16 and the filter's of full pass 15) | full pass 16 |
 | coverage | 90% of lines and branches | top 99.0% and 98.5%, lane 98.1% and 97.3%, filter 100% and 100% (full pass 16's RTL) | CI |
 
-The sign-off command (`signoff`, installed on the machine) is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The project's own checks in scripts/ cover what it does not measure. The four-state reset simulation passes on the RTL of full pass 16. Scan shift passes on the final netlists of the lane and the top of full pass 16 and the filter of full pass 15. The layout checks (utilization, channels, SLVT share, macro clocks) pass on the three levels' final databases of full pass 16. Flat timing (`scripts/flat_timing`) fails by 1.3 ps of setup and 2.6 ps of hold at SS across the filter's boundary, where the top's sign-off, which times the filter by its view, passes (runs/signoff.rst).
+The sign-off command (`signoff`, installed on the machine) is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The project's own checks in scripts/ cover what it does not measure. The four-state reset simulation passes on the RTL of full pass 16. Scan shift passes on the final netlists of the lane of full pass 16, the top of full pass 16 with the fix stage and the filter of full pass 15. The layout checks (utilization, channels, SLVT share, macro clocks) pass on the three levels' final databases. Flat timing (`scripts/flat_timing`) passes on the top of full pass 16 with the fix stage (runs/signoff.rst).
 
 Sign-off's size check counts synthesized cells without buffers and ties: 42,930 in the lane's sign-off run of full pass 16, against the 40,000 of its plan and the 60,000 that sign-off allows. With buffers and ties that run synthesized 59,607 cells (runs/signoff.csv), most of the rise over the plan coming from the 32-word link FIFO that a 16-block index needs. The top's own logic is 34,871 cells after synthesis, 1.45 times its 24,000. Nothing was padded or cut. Open items stand in signoff/pending.
 
