@@ -142,6 +142,13 @@ export FIX_PORT_SKIP := clk ctrl_clk scan_en
 export FIX_BOUNDARY_SETUP_PS := 70
 export FIX_BOUNDARY_HOLD_PS := 30
 
+# each chain's first and last flop within 5 ps of the functional port registers' mean
+# clock arrival (flow/restitch.tcl): sign-off counts them as port registers, and the chains
+# of full pass 16 began on their latest leaves, whose heads (reg_addr[5], reg_addr[2],
+# reg_wdata[4]) were the port registers over its port skew limit, 55.5 ps after the mean
+export SCAN_END_BAND_PS := 5
+export SCAN_END_SKIP := clk ctrl_clk scan_en scan_in* scan_out*
+
 # clock tree: the partitions' pins stay off the builder's macro tree, whose balancing
 # against their views' insertion delay strings hundreds of delay buffers ahead of the
 # top's registers

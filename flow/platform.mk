@@ -91,6 +91,10 @@ export CTS_HELD_MASTERS :=
 export CTS_HELD_PIN := clk
 # a register farther than this (um) from its clock net's driver after the tree gets a buffer beside it; empty: none
 export CTS_SINK_REACH :=
+# scan chain ends picked within this band (ps) of the mean clock arrival of the functional
+# port registers, and the ports that are not functional (flow/restitch.tcl); empty: off
+export SCAN_END_BAND_PS :=
+export SCAN_END_SKIP :=
 # a block whose west and east sinks get trees of their own (none in a partition)
 export CTS_SIDES_MASTER :=
 export CTS_SIDES_CLOCKS := clk

@@ -14,6 +14,48 @@ foreach pin [all_registers -clock_pins] {
   dict set arrival [string map {\\ {}} [get_full_name $pin]] [get_property $pin arrival_max_rise]
 }
 
+# the registers on port paths, whose clock arrivals sign-off holds near their mean: each
+# chain's first and last flop are on port paths too (from scan_in and to scan_out), so where
+# SCAN_END_BAND_PS is set they are picked within that band of the mean of the functional
+# port registers of their clock, and nearest their port; the rest of the chain runs by band.
+# Full pass 16's top began its chains on their latest leaves, and its chain heads were the
+# only port registers over sign-off's port skew limit.
+set end_band [expr {[info exists ::env(SCAN_END_BAND_PS)] ? $::env(SCAN_END_BAND_PS) : ""}]
+set port_registers [dict create]
+if {$end_band ne ""} {
+  proc skipped {name} {
+    foreach pattern $::env(SCAN_END_SKIP) {
+      if {[string match $pattern $name]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set functional_inputs {}
+  foreach port [all_inputs] {
+    if {![skipped [get_full_name $port]]} {
+      lappend functional_inputs $port
+    }
+  }
+  set functional_outputs {}
+  foreach port [all_outputs] {
+    if {![skipped [get_full_name $port]]} {
+      lappend functional_outputs $port
+    }
+  }
+  set port_pins [concat \
+    [get_fanout -from $functional_inputs -endpoints_only -flat] \
+    [get_fanin -to $functional_outputs -startpoints_only -flat]]
+  foreach pin $port_pins {
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+      continue
+    }
+    set name [string map {\\ {}} [get_full_name $pin]]
+    dict set port_registers [string range $name 0 [expr {[string last / $name] - 1}]] 1
+  }
+  puts "restitch: [dict size $port_registers] registers on functional port paths"
+}
+
 proc is_buffer {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -135,6 +177,75 @@ foreach inst $flops {
   dict lappend domains $clock $inst
 }
 
+# the functional port registers' mean clock arrival, by clock
+set port_mean [dict create]
+if {$end_band ne ""} {
+  foreach {clock first_bit last_bit} $::env(SCAN_GROUPS) {
+    set members [dict get $domains $clock]
+    set sum 0.0
+    set count 0
+    foreach inst $members {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[dict exists $port_registers $name]} {
+        set sum [expr {$sum + [dict get $arrival $name/CLK]}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "restitch: no functional port register on $clock"
+    }
+    dict set port_mean $clock [expr {$sum / $count}]
+    puts [format "restitch: %s, %d functional port registers, mean arrival %.1f ps" $clock $count [dict get $port_mean $clock]]
+  }
+}
+
+# a chain's ends: the flop within the band of the mean nearest its port, or the one nearest
+# the mean where none is within it; a synchronizer's first stage ends no chain
+proc scan_end {entries target band port skip} {
+  global arrival
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  set best ""
+  set best_key {}
+  foreach entry $entries {
+    lassign $entry x y inst
+    set name [string map {\\ {}} [$inst getName]]
+    if {$inst eq $skip || [string match *sync_stage1* $name]} {
+      continue
+    }
+    set off [expr {abs([dict get $arrival $name/CLK] - $target)}]
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$off <= $band} {
+      set key [list 0 $distance]
+    } else {
+      set key [list 1 $off]
+    }
+    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+        ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $entry
+      set best_key $key
+    }
+  }
+  return $best
+}
+
+proc scan_ends {ordered target band bit} {
+  global arrival
+  set head [scan_end $ordered $target $band "scan_in\[$bit\]" ""]
+  set tail [scan_end $ordered $target $band "scan_out\[$bit\]" [lindex $head 2]]
+  set middle {}
+  foreach entry $ordered {
+    if {[lindex $entry 2] ne [lindex $head 2] && [lindex $entry 2] ne [lindex $tail 2]} {
+      lappend middle $entry
+    }
+  }
+  foreach {end entry} [list head $head tail $tail] {
+    set name [string map {\\ {}} [[lindex $entry 2] getName]]
+    puts [format "restitch: chain %d %s %s at %.1f ps, %+.1f ps from the mean" $bit $end $name \
+      [dict get $arrival $name/CLK] [expr {[dict get $arrival $name/CLK] - $target}]]
+  }
+  return [concat [list $head] $middle [list $tail]]
+}
+
 set chain_report [open $out/reports/scan_chains.txt w]
 puts $chain_report [format "%-6s %-10s %6s %6s  %s" chain clock flops leaves "first .. last"]
 foreach {clock first_bit last_bit} $::env(SCAN_GROUPS) {
@@ -186,6 +297,10 @@ foreach {clock first_bit last_bit} $::env(SCAN_GROUPS) {
     set ordered {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $banded]] {
       lappend ordered {*}[lsort -integer -index 1 [dict get $leaves [lindex $item 2]]]
+    }
+
+    if {$end_band ne ""} {
+      set ordered [scan_ends $ordered [dict get $port_mean $clock] $end_band $bit]
     }
 
     set net [port_buffer [port_net "scan_in\[$bit\]"] "scan_in\[$bit\]" scan_in_buffer_$bit]
