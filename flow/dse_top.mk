@@ -49,6 +49,12 @@ export PLACE_MAX_UTILIZATION := 95
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 
+# no top cell within 3 um of a partition's west or east side (flow/global.tcl): the fix
+# stage's runs on full pass 16 moved the edge nets' channel cells 3 um off those sides, which
+# took five of seven such nets out of lane 0's obstruction and, in its third run, left no
+# marker (runs/routing.rst, Top, fix stage)
+export PARTITION_EDGE_CLEAR_UM := 3
+
 # scan_en's sinks east of the filter are fed from a buffer in the strip beside it
 export SIDES_NETS := scan_en
 

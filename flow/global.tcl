@@ -62,6 +62,32 @@ foreach net {VDD VSS} {
   }
 }
 
+# at the top, no cell within PARTITION_EDGE_CLEAR_UM of a partition's west or east side, as
+# halo for the legalizer and as blockage for global placement: every top net that a router of
+# full pass 16 left with a via stack in lane 0's obstruction had a pin on a channel cell
+# within 2 um of its east edge, under the core grid's first pair of M5 rails, whose vias up
+# to M7 then had room only on the partition's side (runs/routing.rst, Top, fix stage)
+if {[info exists ::env(PARTITION_EDGE_CLEAR_UM)] && $::env(PARTITION_EDGE_CLEAR_UM) ne ""} {
+  set clear [expr {round($::env(PARTITION_EDGE_CLEAR_UM) * $dbu)}]
+  foreach inst $macros {
+    set halo [$inst getHalo]
+    set halo_bottom [$halo yMin]
+    set halo_top [$halo yMax]
+    odb::dbBox_destroy $halo
+    odb::dbBox_create $inst $clear $halo_bottom $clear $halo_top
+    set box [$inst getBBox]
+    set west [expr {max([$box xMin] - $clear, [$core xMin])}]
+    set east [expr {min([$box xMax] + $clear, [$core xMax])}]
+    if {$west < [$box xMin]} {
+      odb::dbBlockage_create $block $west [$box yMin] [$box xMin] [$box yMax]
+    }
+    if {$east > [$box xMax]} {
+      odb::dbBlockage_create $block [$box xMax] [$box yMin] $east [$box yMax]
+    }
+  }
+  puts "edge clearance: [llength $macros] partitions, $::env(PARTITION_EDGE_CLEAR_UM) um west and east"
+}
+
 if {$::env(PLACE_ROUTABILITY)} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {

@@ -98,6 +98,9 @@ export SCAN_END_SKIP :=
 # a block whose west and east sinks get trees of their own (none in a partition)
 export CTS_SIDES_MASTER :=
 export CTS_SIDES_CLOCKS := clk
+# clearance (um) from the partitions' west and east sides in which no top cell stands
+# (flow/global.tcl); empty in the partitions
+export PARTITION_EDGE_CLEAR_UM :=
 # nets whose sinks beyond the block get a buffer of their own at placement
 export SIDES_NETS :=
 # global placement also spreads cells where the global router finds congestion
