@@ -62,30 +62,47 @@ foreach net {VDD VSS} {
   }
 }
 
-# at the top, no cell within PARTITION_EDGE_CLEAR_UM of a partition's west or east side, as
-# halo for the legalizer and as blockage for global placement: every top net that a router of
-# full pass 16 left with a via stack in lane 0's obstruction had a pin on a channel cell
-# within 2 um of its east edge, under the core grid's first pair of M5 rails, whose vias up
-# to M7 then had room only on the partition's side (runs/routing.rst, Top, fix stage)
+# at the top, no cell within PARTITION_EDGE_CLEAR_UM of a partition's west or east side, by
+# placement blockages that the global placer and the legalizer both keep to; each leaves out
+# the column of end caps that the tap stage put at the rows' ends beside the halo, which the
+# legalizer would otherwise count as placed off the rows. Every top net that a router of full
+# pass 16 left with a via stack in lane 0's obstruction had a pin on a channel cell within
+# 2 um of its east edge, under the core grid's first pair of M5 rails, whose vias up to M7
+# then had room only on the partition's side (runs/routing.rst, Top, fix stage)
 if {[info exists ::env(PARTITION_EDGE_CLEAR_UM)] && $::env(PARTITION_EDGE_CLEAR_UM) ne ""} {
   set clear [expr {round($::env(PARTITION_EDGE_CLEAR_UM) * $dbu)}]
+  set count 0
   foreach inst $macros {
-    set halo [$inst getHalo]
-    set halo_bottom [$halo yMin]
-    set halo_top [$halo yMax]
-    odb::dbBox_destroy $halo
-    odb::dbBox_create $inst $clear $halo_bottom $clear $halo_top
     set box [$inst getBBox]
     set west [expr {max([$box xMin] - $clear, [$core xMin])}]
     set east [expr {min([$box xMax] + $clear, [$core xMax])}]
-    if {$west < [$box xMin]} {
-      odb::dbBlockage_create $block $west [$box yMin] [$box xMin] [$box yMax]
+    # the end caps beside this partition's sides
+    set west_end [$box xMin]
+    set east_end [$box xMax]
+    foreach other [$block getInsts] {
+      if {[[$other getMaster] getName] ne $::env(TAP_CELL)} {
+        continue
+      }
+      set cap [$other getBBox]
+      if {[$cap yMax] <= [$box yMin] || [$cap yMin] >= [$box yMax]} {
+        continue
+      }
+      if {[$cap xMax] <= [$box xMin] && [$cap xMax] > $west} {
+        set west_end [expr {min($west_end, [$cap xMin])}]
+      } elseif {[$cap xMin] >= [$box xMax] && [$cap xMin] < $east} {
+        set east_end [expr {max($east_end, [$cap xMax])}]
+      }
     }
-    if {$east > [$box xMax]} {
-      odb::dbBlockage_create $block [$box xMax] [$box yMin] $east [$box yMax]
+    if {$west < $west_end} {
+      odb::dbBlockage_create $block $west [$box yMin] $west_end [$box yMax]
+      incr count
+    }
+    if {$east > $east_end} {
+      odb::dbBlockage_create $block $east_end [$box yMin] $east [$box yMax]
+      incr count
     }
   }
-  puts "edge clearance: [llength $macros] partitions, $::env(PARTITION_EDGE_CLEAR_UM) um west and east"
+  puts "edge clearance: $count blockages beside [llength $macros] partitions, $::env(PARTITION_EDGE_CLEAR_UM) um west and east"
 }
 
 if {$::env(PLACE_ROUTABILITY)} {
