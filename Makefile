@@ -57,6 +57,10 @@ PIN_SETTINGS := PIN_ARRANGEMENT PIN_LAYER_HOR PIN_LAYER_VER PIN_EDGE_SPACE PIN_O
 ifneq ($(PARTITION_EDGE_CLEAR_UM),)
 EDGE_CLEAR_SETTINGS := PARTITION_EDGE_CLEAR_UM
 endif
+# the legalizer's reach after the tree, where a level widens it
+ifneq ($(LEGALIZE_ARGS),)
+LEGALIZE_SETTINGS := LEGALIZE_ARGS
+endif
 PLACE_SETTINGS := SIDES_NETS CTS_SIDES_MASTER PLACE_ROUTABILITY ROUTE_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_MAX_UTILIZATION PORT_BUFFERS PORT_BUFFER REPAIR_WIRE_LIMIT SCAN_GROUPS SCAN_MAX_LENGTH SCAN_INVERTER SDC_FILE $(EDGE_CLEAR_SETTINGS) \
   SETUP_UNCERTAINTY_PS HOLD_UNCERTAINTY_PS
 
@@ -160,12 +164,12 @@ ifneq ($(CTS_HELD_MASTERS),)
 	$(call run,$(OPENROAD) flow/align.tcl,align)
 endif
 $(OUT)/stamps/cts_repair: FORCE $(OUT)/9_tree.odb
-	$(call stamp,cts_repair,flow/cts_repair.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/9_tree.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS))
+	$(call stamp,cts_repair,flow/cts_repair.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/9_tree.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(LEGALIZE_SETTINGS))
 $(OUT)/9_cts.odb: $(OUT)/stamps/cts_repair
 	$(call run,$(OPENROAD) flow/cts_repair.tcl,cts_repair)
 
 $(OUT)/stamps/grt: FORCE $(OUT)/9_cts.odb
-	$(call stamp,grt,flow/global_route.tcl flow/grt_overflow.tcl flow/edge_band.tcl flow/leaf_align.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/9_cts.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS))
+	$(call stamp,grt,flow/global_route.tcl flow/grt_overflow.tcl flow/edge_band.tcl flow/leaf_align.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/9_cts.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(LEGALIZE_SETTINGS))
 $(OUT)/10_global_route.odb: $(OUT)/stamps/grt
 	$(call run,$(OPENROAD) flow/global_route.tcl,grt)
 
@@ -180,7 +184,7 @@ $(OUT)/11_route.spef: $(OUT)/stamps/extract
 	$(call run,$(OPENROAD) flow/extract.tcl,extract)
 
 $(OUT)/stamps/eco: FORCE $(OUT)/11_route.odb $(OUT)/11_route.spef
-	$(call stamp,eco,flow/eco.tcl flow/grt_overflow.tcl flow/edge_band.tcl flow/clock_split.tcl flow/port_trim.tcl flow/keepout.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/11_route.odb $(OUT)/11_route.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REROUTE ECO_KEEP_FLAVOUR ECO_CLOCK_DRIVER ECO_SIZING_CELLS ECO_CLOCK_SLEW_PS PORT_TRIM_ROUND PORT_TRIM_PS PORT_TRIM_SKIP CLOCK_PERIOD_PS ROUTE_KEEPOUT ECO_ROUTE_ITERATIONS)
+	$(call stamp,eco,flow/eco.tcl flow/grt_overflow.tcl flow/edge_band.tcl flow/clock_split.tcl flow/port_trim.tcl flow/keepout.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/11_route.odb $(OUT)/11_route.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REROUTE ECO_KEEP_FLAVOUR ECO_CLOCK_DRIVER ECO_SIZING_CELLS ECO_CLOCK_SLEW_PS PORT_TRIM_ROUND PORT_TRIM_PS PORT_TRIM_SKIP CLOCK_PERIOD_PS ROUTE_KEEPOUT ECO_ROUTE_ITERATIONS $(LEGALIZE_SETTINGS))
 $(OUT)/12_eco.odb: $(OUT)/stamps/eco
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 
@@ -191,7 +195,7 @@ $(OUT)/12_eco.spef: $(OUT)/stamps/extract2
 	$(call run,EXTRACT_INPUT=12_eco $(OPENROAD) flow/extract.tcl,extract2)
 
 $(OUT)/stamps/eco2: FORCE $(OUT)/12_eco.odb $(OUT)/12_eco.spef
-	$(call stamp,eco2,flow/eco.tcl flow/grt_overflow.tcl flow/edge_band.tcl flow/clock_split.tcl flow/port_trim.tcl flow/keepout.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/12_eco.odb $(OUT)/12_eco.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REROUTE ECO_KEEP_FLAVOUR ECO_CLOCK_DRIVER ECO_SIZING_CELLS ECO_CLOCK_SLEW_PS PORT_TRIM_ROUND PORT_TRIM_PS PORT_TRIM_SKIP CLOCK_PERIOD_PS ROUTE_KEEPOUT ECO_ROUTE_ITERATIONS)
+	$(call stamp,eco2,flow/eco.tcl flow/grt_overflow.tcl flow/edge_band.tcl flow/clock_split.tcl flow/port_trim.tcl flow/keepout.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/12_eco.odb $(OUT)/12_eco.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REROUTE ECO_KEEP_FLAVOUR ECO_CLOCK_DRIVER ECO_SIZING_CELLS ECO_CLOCK_SLEW_PS PORT_TRIM_ROUND PORT_TRIM_PS PORT_TRIM_SKIP CLOCK_PERIOD_PS ROUTE_KEEPOUT ECO_ROUTE_ITERATIONS $(LEGALIZE_SETTINGS))
 $(OUT)/13_eco2.odb: $(OUT)/stamps/eco2
 	$(call run,ECO_INPUT=12_eco ECO_OUTPUT=13_eco2 ECO_NAME=eco2 $(OPENROAD) flow/eco.tcl,eco2)
 
@@ -220,7 +224,7 @@ $(OUT)/15_swap.odb: $(OUT)/stamps/swap
 FIX_SETTINGS := FIX_PORT_SKIP FIX_PORT_MARGIN_PS FIX_BOUNDARY_SETUP_PS FIX_BOUNDARY_HOLD_PS FIX_EARLY_MIN_PS \
   FIX_CLOCK_REACH_UM FIX_HOLD_BUFFER FIX_VIA_GAP_UM FIX_EDGE_SPAN_UM FIX_EDGE_INSIDE_UM FIX_EDGE_CLEAR_UM FIX_POST_HOLD_PS FIX_POST_SETUP_PS RCX_RULES
 $(OUT)/stamps/fix: FORCE $(OUT)/15_swap.odb $(OUT)/14_repair.spef
-	$(call stamp,fix,flow/fix.tcl flow/extract.tcl flow/port_trim.tcl flow/edge_band.tcl flow/grt_overflow.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/15_swap.odb $(OUT)/14_repair.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_CLOCK_DRIVER ECO_SIZING_CELLS CLOCK_PERIOD_PS $(FIX_SETTINGS))
+	$(call stamp,fix,flow/fix.tcl flow/extract.tcl flow/port_trim.tcl flow/edge_band.tcl flow/grt_overflow.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/15_swap.odb $(OUT)/14_repair.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_CLOCK_DRIVER ECO_SIZING_CELLS CLOCK_PERIOD_PS $(FIX_SETTINGS) $(LEGALIZE_SETTINGS))
 # in three processes: the edits and their routing, the extraction of that, and a second
 # pass on the extracted wires
 $(OUT)/16_fix.odb: $(OUT)/stamps/fix

@@ -23,7 +23,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utiliza
   puts $file "[file rootname [file tail [info script]]]: $message"
   close $file
 }
-detailed_placement
+detailed_placement {*}$::env(LEGALIZE_ARGS)
 optimize_mirroring
 check_placement
 

@@ -54,6 +54,10 @@ export MAX_ROUTING_LAYER := M7
 # took five of seven such nets out of lane 0's obstruction and, in its third run, left no
 # marker (runs/routing.rst, Top, fix stage)
 export PARTITION_EDGE_CLEAR_UM := 3
+# a buffer that repair puts over a partition must reach the channel beyond that clearance:
+# after the tree, wire8246 stood 27.3 um from lane 0's east clearance and 29.8 um below the
+# channel north of it, beyond the legalizer's default reach of 500 sites and 100 rows
+export LEGALIZE_ARGS := -max_displacement {500 500}
 
 # scan_en's sinks east of the filter are fed from a buffer in the strip beside it
 export SIDES_NETS := scan_en

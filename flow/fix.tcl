@@ -337,7 +337,7 @@ proc fix_legalize {block before_masters {free {}}} {
   if {[llength $moved]} {
     set_placement_padding -instances [get_cells $moved] -left 1 -right 1
   }
-  detailed_placement
+  detailed_placement {*}$::env(LEGALIZE_ARGS)
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }

@@ -111,7 +111,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) {*}$::env(ROUTE_WIRE_LIMIT)
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental {*}[grt_flags]
-detailed_placement
+detailed_placement {*}$::env(LEGALIZE_ARGS)
 grt_route $out/reports/congestion_repair.rpt -end_incremental
 
 estimate_parasitics -global_routing
@@ -127,7 +127,7 @@ if {!$::env(ROUTE_HOLD_REPAIR)} {
   close $file
 }
 global_route -start_incremental {*}[grt_flags]
-detailed_placement
+detailed_placement {*}$::env(LEGALIZE_ARGS)
 grt_route $out/reports/congestion_timing.rpt -end_incremental
 
 estimate_parasitics -global_routing

@@ -98,6 +98,9 @@ export SCAN_END_SKIP :=
 # a block whose west and east sinks get trees of their own (none in a partition)
 export CTS_SIDES_MASTER :=
 export CTS_SIDES_CLOCKS := clk
+# options of the legalizer after the tree (cts_repair, global route, ECO and fix stages);
+# empty: the tool's reach of 500 sites and 100 rows
+export LEGALIZE_ARGS :=
 # clearance (um) from the partitions' west and east sides in which no top cell stands
 # (flow/global.tcl); empty in the partitions
 export PARTITION_EDGE_CLEAR_UM :=
