@@ -579,10 +579,10 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
    * - full pass 17
      - ``dse_top``
      - from synthesis against this pass's lane and filter, with chain ends near the port registers' mean and 3 um of clearance along the partitions' sides; in progress (runs/routing.rst)
-     - +24.9 at placement, +2.6 after the tree's repair
-     - not read
-     - +7.8 after the tree's repair
-     - not read
+     - +24.9 at placement, +2.6 after the tree's repair, +65.4 at global route
+     - 0 at global route
+     - +7.8 after the tree's repair, +10.0 at global route
+     - 0
      - not read
      - not read
      - 80% with partitions at placement
