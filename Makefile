@@ -57,6 +57,11 @@ PIN_SETTINGS := PIN_ARRANGEMENT PIN_LAYER_HOR PIN_LAYER_VER PIN_EDGE_SPACE PIN_O
 ifneq ($(PARTITION_EDGE_CLEAR_UM),)
 EDGE_CLEAR_SETTINGS := PARTITION_EDGE_CLEAR_UM
 endif
+# strips along the partitions' west and east sides while the detailed routers run, where a
+# level sets them
+ifneq ($(ROUTE_EDGE_STRIPS),)
+EDGE_STRIP_SETTINGS := ROUTE_EDGE_STRIPS
+endif
 # the legalizer's reach after the tree, where a level widens it
 ifneq ($(LEGALIZE_ARGS),)
 LEGALIZE_SETTINGS := LEGALIZE_ARGS
@@ -174,7 +179,7 @@ $(OUT)/10_global_route.odb: $(OUT)/stamps/grt
 	$(call run,$(OPENROAD) flow/global_route.tcl,grt)
 
 $(OUT)/stamps/route: FORCE $(OUT)/10_global_route.odb
-	$(call stamp,route,flow/detail_route.tcl flow/keepout.tcl $(OPEN_INPUTS) $(OUT)/10_global_route.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS ROUTE_KEEPOUT CTS_HELD_MASTERS)
+	$(call stamp,route,flow/detail_route.tcl flow/keepout.tcl $(OPEN_INPUTS) $(OUT)/10_global_route.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS ROUTE_KEEPOUT CTS_HELD_MASTERS $(EDGE_STRIP_SETTINGS))
 $(OUT)/11_route.odb: $(OUT)/stamps/route
 	$(call run,$(OPENROAD) flow/detail_route.tcl,route)
 
@@ -184,7 +189,7 @@ $(OUT)/11_route.spef: $(OUT)/stamps/extract
 	$(call run,$(OPENROAD) flow/extract.tcl,extract)
 
 $(OUT)/stamps/eco: FORCE $(OUT)/11_route.odb $(OUT)/11_route.spef
-	$(call stamp,eco,flow/eco.tcl flow/grt_overflow.tcl flow/edge_band.tcl flow/clock_split.tcl flow/port_trim.tcl flow/keepout.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/11_route.odb $(OUT)/11_route.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REROUTE ECO_KEEP_FLAVOUR ECO_CLOCK_DRIVER ECO_SIZING_CELLS ECO_CLOCK_SLEW_PS PORT_TRIM_ROUND PORT_TRIM_PS PORT_TRIM_SKIP CLOCK_PERIOD_PS ROUTE_KEEPOUT ECO_ROUTE_ITERATIONS $(LEGALIZE_SETTINGS))
+	$(call stamp,eco,flow/eco.tcl flow/grt_overflow.tcl flow/edge_band.tcl flow/clock_split.tcl flow/port_trim.tcl flow/keepout.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/11_route.odb $(OUT)/11_route.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REROUTE ECO_KEEP_FLAVOUR ECO_CLOCK_DRIVER ECO_SIZING_CELLS ECO_CLOCK_SLEW_PS PORT_TRIM_ROUND PORT_TRIM_PS PORT_TRIM_SKIP CLOCK_PERIOD_PS ROUTE_KEEPOUT ECO_ROUTE_ITERATIONS $(LEGALIZE_SETTINGS) $(EDGE_STRIP_SETTINGS))
 $(OUT)/12_eco.odb: $(OUT)/stamps/eco
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 
@@ -195,7 +200,7 @@ $(OUT)/12_eco.spef: $(OUT)/stamps/extract2
 	$(call run,EXTRACT_INPUT=12_eco $(OPENROAD) flow/extract.tcl,extract2)
 
 $(OUT)/stamps/eco2: FORCE $(OUT)/12_eco.odb $(OUT)/12_eco.spef
-	$(call stamp,eco2,flow/eco.tcl flow/grt_overflow.tcl flow/edge_band.tcl flow/clock_split.tcl flow/port_trim.tcl flow/keepout.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/12_eco.odb $(OUT)/12_eco.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REROUTE ECO_KEEP_FLAVOUR ECO_CLOCK_DRIVER ECO_SIZING_CELLS ECO_CLOCK_SLEW_PS PORT_TRIM_ROUND PORT_TRIM_PS PORT_TRIM_SKIP CLOCK_PERIOD_PS ROUTE_KEEPOUT ECO_ROUTE_ITERATIONS $(LEGALIZE_SETTINGS))
+	$(call stamp,eco2,flow/eco.tcl flow/grt_overflow.tcl flow/edge_band.tcl flow/clock_split.tcl flow/port_trim.tcl flow/keepout.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/12_eco.odb $(OUT)/12_eco.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REROUTE ECO_KEEP_FLAVOUR ECO_CLOCK_DRIVER ECO_SIZING_CELLS ECO_CLOCK_SLEW_PS PORT_TRIM_ROUND PORT_TRIM_PS PORT_TRIM_SKIP CLOCK_PERIOD_PS ROUTE_KEEPOUT ECO_ROUTE_ITERATIONS $(LEGALIZE_SETTINGS) $(EDGE_STRIP_SETTINGS))
 $(OUT)/13_eco2.odb: $(OUT)/stamps/eco2
 	$(call run,ECO_INPUT=12_eco ECO_OUTPUT=13_eco2 ECO_NAME=eco2 $(OPENROAD) flow/eco.tcl,eco2)
 

@@ -13,6 +13,11 @@ if {$::env(ROUTE_KEEPOUT) ne ""} {
   source $::env(FLOW_DIR)/keepout.tcl
   set keepout [keepout_add $::env(ROUTE_KEEPOUT)]
 }
+# strips of one layer along the partitions' west and east sides (flow/keepout.tcl)
+if {[info exists ::env(ROUTE_EDGE_STRIPS)] && $::env(ROUTE_EDGE_STRIPS) ne ""} {
+  source $::env(FLOW_DIR)/keepout.tcl
+  lappend keepout {*}[edge_strips_add {*}$::env(ROUTE_EDGE_STRIPS)]
+}
 
 # the kit has no antenna rules, so no diodes are inserted
 detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/logs/maze.log \

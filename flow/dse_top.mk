@@ -95,6 +95,12 @@ export ROUTE_KEEPOUT :=
 # with strips had ended at 47 markers after 64 iterations (127 minutes), and a rerouting of
 # the marked nets alone on the old guides had ended at 4 such shorts
 export ROUTE_EDGE_BAND := M7 1.2
+# M7 closed from 1.2 um inside each partition's west and east sides to just outside them
+# while the route stage's and the ECO rounds' detailed routers run (flow/keepout.tcl), as
+# the band above closes it to the global router: full pass 17's top route left four M6
+# shorts inside lane 0's east edge, each from an M7 wire on a track on or just inside the
+# edge that dropped by a V6 to an M6 stub starting in the lane's obstruction
+export ROUTE_EDGE_STRIPS := M7 1.2
 # global-route overflow only at the partitions' pin edges (flow/grt_overflow.tcl): a build
 # against the lane's global-route views of full pass 11 stopped with three gcell edges into
 # the filter's west pins over by one (GRT-0116), and with M4's adjustment at 0 one remained

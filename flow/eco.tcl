@@ -29,6 +29,11 @@ proc eco_detailed_route {block attempt} {
     source $::env(FLOW_DIR)/keepout.tcl
     set keepout [keepout_add $::env(ROUTE_KEEPOUT)]
   }
+  # strips of one layer along the partitions' west and east sides (flow/keepout.tcl)
+  if {[info exists ::env(ROUTE_EDGE_STRIPS)] && $::env(ROUTE_EDGE_STRIPS) ne ""} {
+    source $::env(FLOW_DIR)/keepout.tcl
+    lappend keepout {*}[edge_strips_add {*}$::env(ROUTE_EDGE_STRIPS)]
+  }
   set iterations [expr {$::env(ECO_ROUTE_ITERATIONS) ne "" ? $::env(ECO_ROUTE_ITERATIONS) : $::env(ROUTE_ITERATIONS)}]
   set route_log ""
   set failed [catch {tee -variable route_log [list detailed_route -output_drc $out/reports/${eco_name}_drc.rpt \

@@ -176,6 +176,10 @@ export GRT_EDGE_REACH := 1.2
 # the top's layer over the partitions closed to the global router along their west and
 # east edges, as layer and width in um (flow/edge_band.tcl); empty in the partitions
 export ROUTE_EDGE_BAND :=
+# a layer closed along the partitions' west and east sides while the route and ECO stages'
+# detailed routers run, as layer and width inside each side in um (flow/keepout.tcl); empty
+# in the partitions
+export ROUTE_EDGE_STRIPS :=
 # detailed routing iterations of an ECO round (empty: ROUTE_ITERATIONS)
 export ECO_ROUTE_ITERATIONS :=
 # cells freed for sizing from the ECO stage on, beside LATE_SIZING_CELLS
