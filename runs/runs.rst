@@ -586,5 +586,35 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - not read
      - not read
      - 80% with partitions at placement
+   * - full pass 18
+     - ``dse_lane``
+     - from synthesis on an empty build folder (new machine), beside the filter: route (0 violations, 64 min), ECO round (same repair as full pass 17, other routed wires), swap, views; SIGNOFF PASS
+     - +10.2 final, +10.2 sign-off
+     - 0 final
+     - +9.2 final, +8.1 sign-off
+     - 0
+     - 0
+     - 8,994 (sign-off)
+     - not read
+   * - full pass 18
+     - ``dse_filter``
+     - from synthesis on an empty build folder, beside the lane: route (0 violations, 56 min), ECO round, swap, views; SIGNOFF PASS with its recorded figures
+     - +8.3 final, +2.0 sign-off
+     - 0 final
+     - +3.8 final, +3.5 sign-off
+     - 0
+     - 0
+     - not read
+     - not read
+   * - full pass 18
+     - ``dse_top``
+     - from synthesis against this pass's lane and filter, with M7 strips along the partitions' sides in the detailed routers: route to 0 violations; first ECO round running (runs/routing.rst)
+     - +22.2 at placement, -8.5 after the tree's repair, +72.8 at global route, +27.0 extracted after the route
+     - 0 at global route
+     - +7.7 after the tree's repair, +9.1 at global route, -30.1 extracted after the route
+     - 0
+     - 0 after the route
+     - not read
+     - 80% with partitions at placement
 
-Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the seventeen full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
+Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the eighteen full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
