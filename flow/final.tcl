@@ -5,6 +5,39 @@ load_stage [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "12_e
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# at the top, fill covers the partitions' edge clearances too: fill keeps out of placement
+# blockages, so the clearances' blockages (flow/global.tcl) are removed first, and each row of
+# a channel is then filled without a gap between the tap cells at its ends, so that every
+# n-well reaches a tap. The halos' blockages, which overlap their partitions, stay.
+if {[info exists ::env(PARTITION_EDGE_CLEAR_UM)] && $::env(PARTITION_EDGE_CLEAR_UM) ne ""} {
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partitions [$inst getBBox]
+    }
+  }
+  set cleared 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    set inside 0
+    foreach box $partitions {
+      if {[$area xMin] < [$box xMax] && [$area xMax] > [$box xMin] \
+            && [$area yMin] < [$box yMax] && [$area yMax] > [$box yMin]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      odb::dbBlockage_destroy $blockage
+      incr cleared
+    }
+  }
+  puts "final: $cleared edge clearance blockages removed before fill"
+  if {$cleared == 0} {
+    error "final: PARTITION_EDGE_CLEAR_UM is set and no edge clearance blockage was found"
+  }
+}
+
 # fill, decaps first
 filler_placement $::env(FILL_CELLS)
 global_connect
