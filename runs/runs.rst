@@ -616,5 +616,35 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - 0 after the route
      - not read
      - 80% with partitions at placement
+   * - full pass 19
+     - ``dse_lane``
+     - from synthesis on an empty build folder (new machine), beside the filter: route (0 violations, 76 min), ECO round (full pass 18's repair), swap, views; SIGNOFF PASS with full pass 17's figures
+     - +15.1 final, +15.1 sign-off
+     - 0 final
+     - +9.2 final, +8.4 sign-off
+     - 0
+     - 0
+     - 8,994 (sign-off)
+     - not read
+   * - full pass 19
+     - ``dse_filter``
+     - from synthesis on an empty build folder, beside the lane: route (0 violations, 72 min), ECO round, swap, views; SIGNOFF PASS with its recorded figures
+     - +8.3 final, +2.0 sign-off
+     - 0 final
+     - +3.8 final, +3.5 sign-off
+     - 0
+     - 0
+     - not read
+     - not read
+   * - full pass 19
+     - ``dse_top``
+     - from synthesis against this pass's lane and filter with the committed flow (fill over the edge clearances at the final stage); detailed route running (runs/routing.rst)
+     - +24.9 at placement, +2.6 after the tree's repair, +69.5 at global route
+     - 0 at global route
+     - +7.8 after the tree's repair, +9.9 at global route
+     - 0
+     - not routed yet
+     - not read
+     - 80% with partitions at placement
 
-Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the eighteen full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.
+Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the nineteen full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.

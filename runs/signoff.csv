@@ -20,13 +20,13 @@ dse_lane,core_area_um2,18439.9
 dse_lane,die_area_um2,19068.9
 dse_lane,excepted_endpoints,0
 dse_lane,exceptions,2
-dse_lane,hold_slack_ns,0.008067
+dse_lane,hold_slack_ns,0.008383
 dse_lane,period_ns,0.943
-dse_lane,power_mw,44.8774
-dse_lane,setup_slack_ns,0.010189
+dse_lane,power_mw,44.877
+dse_lane,setup_slack_ns,0.015117
 dse_lane,synth_cells,59607
 dse_lane,timed_endpoints,44524
-dse_lane,wire_length_um,482421
+dse_lane,wire_length_um,482433
 dse_top,bench_decoded_bytes_per_cycle,32
 dse_top,bench_index16_bytes_per_cycle,32
 dse_top,cell_area_um2,6697.35
