@@ -638,12 +638,12 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - not read
    * - full pass 19
      - ``dse_top``
-     - from synthesis against this pass's lane and filter with the committed flow (fill over the edge clearances at the final stage); detailed route running (runs/routing.rst)
-     - +24.9 at placement, +2.6 after the tree's repair, +69.5 at global route
+     - from synthesis against this pass's lane and filter with the committed flow (fill over the edge clearances at the final stage): route to 0 violations; first ECO round running (runs/routing.rst)
+     - +24.9 at placement, +2.6 after the tree's repair, +69.5 at global route, +4.7 extracted after the route
      - 0 at global route
-     - +7.8 after the tree's repair, +9.9 at global route
+     - +7.8 after the tree's repair, +9.9 at global route, -16.6 extracted after the route
      - 0
-     - not routed yet
+     - 0 after the route
      - not read
      - 80% with partitions at placement
 
