@@ -608,7 +608,7 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - not read
    * - full pass 18
      - ``dse_top``
-     - from synthesis against this pass's lane and filter, with M7 strips along the partitions' sides in the detailed routers: route to 0 violations; first ECO round running (runs/routing.rst)
+     - from synthesis against this pass's lane and filter, with M7 strips along the partitions' sides in the detailed routers: route to 0 violations; first ECO round ended by the session's stop (runs/routing.rst)
      - +22.2 at placement, -8.5 after the tree's repair, +72.8 at global route, +27.0 extracted after the route
      - 0 at global route
      - +7.7 after the tree's repair, +9.1 at global route, -30.1 extracted after the route
@@ -638,12 +638,12 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - not read
    * - full pass 19
      - ``dse_top``
-     - from synthesis against this pass's lane and filter with the committed flow (fill over the edge clearances at the final stage): route to 0 violations; first ECO round running (runs/routing.rst)
-     - +24.9 at placement, +2.6 after the tree's repair, +69.5 at global route, +4.7 extracted after the route
+     - from synthesis against this pass's lane and filter with the committed flow (fill over the edge clearances at the final stage): route and first ECO round to 0 violations; second ECO round running (runs/routing.rst)
+     - +24.9 at placement, +2.6 after the tree's repair, +69.5 at global route, +4.7 extracted after the route, -19.4 after the first ECO round
      - 0 at global route
-     - +7.8 after the tree's repair, +9.9 at global route, -16.6 extracted after the route
+     - +7.8 after the tree's repair, +9.9 at global route, -16.6 extracted after the route, -1.5 after the first ECO round
      - 0
-     - 0 after the route
+     - 0 after the route and the first ECO round
      - not read
      - 80% with partitions at placement
 

@@ -6,7 +6,7 @@ Mikulov-DSE is the LZ4 page decompressor and scan-filter engine of a database sc
 
 ![dse_lane routed](runs/images/dse_lane_final.png)
 
-**Status: not signed off. The lane and the filter sign off; the top is not signed off.** The last top layout that finished is that of full pass 16 with the fix stage, built by the flow at commit 98a595c and recorded at commit 90dae19: it is open on port skew (55.5 ps at SS against 47.2) and six routing markers at lane 0's east edge, and passes flat timing. The committed flow builds a top that begins each scan chain and ends it on flops clocked within 5 ps of the functional port registers' mean (`SCAN_END_BAND_PS`), keeps every top cell 3 um off the partitions' west and east sides (`PARTITION_EDGE_CLEAR_UM`) and closes M7 along those sides while the route and ECO stages' detailed routers run (`ROUTE_EDGE_STRIPS`). Full pass 18's top, with that flow, routed in detail to 0 violations, where full pass 17's ended with four shorts at lane 0's east edge, and did not get past its first ECO round. Full pass 19's top, built from synthesis with the committed flow, passed global route (setup +69.5 ps, hold +9.9 ps, no overflow) and routed in detail to 0 violations, and its first ECO round was running when this was written; it has not been signed off (runs/routing.rst, Full passes 18 and 19). A `make signoff` of commit 6f147fb, run elsewhere on an empty build folder, failed the top's lvs on 324 n-wells that reach no tap: the edge clearances are placement blockages, and fill kept out of them. The final stage now removes them before fill (from commit dd05ce8), and on a stand-in of the top (its placement taken through the final stage's fill) sign-off's lvs found no such n-well, against 261 with the earlier final stage; no top has been built through its final stage with it yet (runs/signoff.rst, N-wells in the top's channels). The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (off at the top), a threshold swap on the routed database, at the top a fix stage (V8 array pairs of the grid, late port registers and boundary paths to earlier clocks or delays, edge wires routed again within strips that close M7 and M6 along the partitions' sides, and a second pass for hold on the extracted wires), fill and stream-out (runs/routing.rst). The ECO rounds time a level with the clock port's driving cell that sign-off adds, except in the filter, whose round met sign-off only without it (`ECO_CLOCK_DRIVER`). Full pass 16 registers each link word once in the lane before its link FIFO, so that the FIFO's entry clock gates no longer take their enables from the `lnk_` ports, where every lane from full pass 12 to full pass 15 had missed setup. The lane of full pass 16 and the filter of full pass 15, built again from synthesis on an empty build folder in full passes 17, 18 and 19, end in SIGNOFF PASS: the filter with its recorded figures, and the lane at setup +15.1 ps and hold +8.4 ps in full passes 17 and 19 and at +10.2 and +8.1 ps in full pass 18, whose ECO round's routed wires differ (runs/signoff.rst, Full passes 18 and 19). The top of full pass 16 with the fix stage met timing at sign-off (setup +34.7 ps at SS, hold +6.4 ps at FF), found no drc marker, passed electrical, clock slew, ir, lvs, equiv, gatesim and the rest, and passed flat timing with the partitions' netlists (setup +10.3 ps and hold +11.2 ps at SS, hold +3.6 ps at FF); its port skew on `clk` was 55.5 ps against 47.2 (`reg_addr[5]_reg` late, a scan chain head), and its router left two nets, `net4353` and `net12186`, with via stacks inside lane 0's east edge (six markers) (runs/signoff.rst). The three RTL mends of full pass 13 stand (in_ready no longer counts beats past a possible page end as free of data, four-beat data buffers at the top for the rate at the input bound, a four-entry command queue in the lane against the page-change bubble), each with a testbench case that failed before it. RTL freeze is declared (doc/plan.rst), and nine RTL changes have been made since, each for a failing run, report or test. `make signoff` has not run end to end, because a build from an empty folder takes longer than one session. The late change has not started.
+**Status: not signed off. The lane and the filter sign off; the top is not signed off.** The last top layout that finished is that of full pass 16 with the fix stage, built by the flow at commit 98a595c and recorded at commit 90dae19: it is open on port skew (55.5 ps at SS against 47.2) and six routing markers at lane 0's east edge, and passes flat timing. The committed flow builds a top that begins each scan chain and ends it on flops clocked within 5 ps of the functional port registers' mean (`SCAN_END_BAND_PS`), keeps every top cell 3 um off the partitions' west and east sides (`PARTITION_EDGE_CLEAR_UM`) and closes M7 along those sides while the route and ECO stages' detailed routers run (`ROUTE_EDGE_STRIPS`). Full pass 18's top, with that flow, routed in detail to 0 violations, where full pass 17's ended with four shorts at lane 0's east edge, and did not get past its first ECO round. Full pass 19's top, built from synthesis with the committed flow, passed global route (setup +69.5 ps, hold +9.9 ps, no overflow) and routed in detail to 0 violations, as did its first ECO round, and its second ECO round was running when this was written; it has not been signed off (runs/routing.rst, Full passes 18 and 19). A `make signoff` of commit 6f147fb, run elsewhere on an empty build folder, failed the top's lvs on 324 n-wells that reach no tap: the edge clearances are placement blockages, and fill kept out of them. The final stage now removes them before fill (from commit dd05ce8), and on a stand-in of the top (its placement taken through the final stage's fill) sign-off's lvs found no such n-well, against 261 with the earlier final stage; no top has been built through its final stage with it yet (runs/signoff.rst, N-wells in the top's channels). The flow runs from RTL through clock trees, global and detailed routing, extraction, ECO rounds that reroute only the nets they touched (two at the top, one in the partitions), a routing repair stage (off at the top), a threshold swap on the routed database, at the top a fix stage (V8 array pairs of the grid, late port registers and boundary paths to earlier clocks or delays, edge wires routed again within strips that close M7 and M6 along the partitions' sides, and a second pass for hold on the extracted wires), fill and stream-out (runs/routing.rst). The ECO rounds time a level with the clock port's driving cell that sign-off adds, except in the filter, whose round met sign-off only without it (`ECO_CLOCK_DRIVER`). Full pass 16 registers each link word once in the lane before its link FIFO, so that the FIFO's entry clock gates no longer take their enables from the `lnk_` ports, where every lane from full pass 12 to full pass 15 had missed setup. The lane of full pass 16 and the filter of full pass 15, built again from synthesis on an empty build folder in full passes 17, 18 and 19, end in SIGNOFF PASS: the filter with its recorded figures, and the lane at setup +15.1 ps and hold +8.4 ps in full passes 17 and 19 and at +10.2 and +8.1 ps in full pass 18, whose ECO round's routed wires differ (runs/signoff.rst, Full passes 18 and 19). The top of full pass 16 with the fix stage met timing at sign-off (setup +34.7 ps at SS, hold +6.4 ps at FF), found no drc marker, passed electrical, clock slew, ir, lvs, equiv, gatesim and the rest, and passed flat timing with the partitions' netlists (setup +10.3 ps and hold +11.2 ps at SS, hold +3.6 ps at FF); its port skew on `clk` was 55.5 ps against 47.2 (`reg_addr[5]_reg` late, a scan chain head), and its router left two nets, `net4353` and `net12186`, with via stacks inside lane 0's east edge (six markers) (runs/signoff.rst). The three RTL mends of full pass 13 stand (in_ready no longer counts beats past a possible page end as free of data, four-beat data buffers at the top for the rate at the input bound, a four-entry command queue in the lane against the page-change bubble), each with a testbench case that failed before it. RTL freeze is declared (doc/plan.rst), and nine RTL changes have been made since, each for a failing run, report or test. `make signoff` has not run end to end, because a build from an empty folder takes longer than one session. The late change has not started.
 
 ## Targets and results
 
