@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 LEVELS := dse_lane dse_filter dse_top
 PARTITIONS := dse_lane dse_filter
-STAGES := synth scan floorplan macros pins pdn global place cts grt route eco repair swap fix final gds abstract ir image check
+STAGES := synth scan floorplan macros pins pdn global place cts grt route eco repair swap fix flat final gds abstract ir image check
 
 RTL_ROOT ?= rtl
 SDC_DIR ?= constraints
@@ -95,6 +95,7 @@ eco: $(OUT)/12_eco.odb
 repair: $(OUT)/14_repair.odb
 swap: $(OUT)/15_swap.odb
 fix: $(OUT)/16_fix.odb
+flat: $(OUT)/17_flat.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 ir: $(OUT)/reports/ir.txt
@@ -229,7 +230,7 @@ $(OUT)/15_swap.odb: $(OUT)/stamps/swap
 FIX_SETTINGS := FIX_PORT_SKIP FIX_PORT_MARGIN_PS FIX_BOUNDARY_SETUP_PS FIX_BOUNDARY_HOLD_PS FIX_EARLY_MIN_PS \
   FIX_CLOCK_REACH_UM FIX_HOLD_BUFFER FIX_VIA_GAP_UM FIX_EDGE_SPAN_UM FIX_EDGE_INSIDE_UM FIX_EDGE_CLEAR_UM FIX_POST_HOLD_PS FIX_POST_SETUP_PS RCX_RULES
 $(OUT)/stamps/fix: FORCE $(OUT)/15_swap.odb $(OUT)/14_repair.spef
-	$(call stamp,fix,flow/fix.tcl flow/extract.tcl flow/port_trim.tcl flow/edge_band.tcl flow/grt_overflow.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/15_swap.odb $(OUT)/14_repair.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_CLOCK_DRIVER ECO_SIZING_CELLS CLOCK_PERIOD_PS $(FIX_SETTINGS) $(LEGALIZE_SETTINGS))
+	$(call stamp,fix,flow/fix.tcl flow/extract.tcl flow/port_trim.tcl flow/edge_band.tcl flow/grt_overflow.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/15_swap.odb $(OUT)/14_repair.spef $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_CLOCK_DRIVER ECO_SIZING_CELLS CLOCK_PERIOD_PS $(FIX_SETTINGS) $(LEGALIZE_SETTINGS) $(EDGE_STRIP_SETTINGS))
 # in three processes: the edits and their routing, the extraction of that, and a second
 # pass on the extracted wires
 $(OUT)/16_fix.odb: $(OUT)/stamps/fix
@@ -237,7 +238,22 @@ $(OUT)/16_fix.odb: $(OUT)/stamps/fix
 	$(call run,EXTRACT_INPUT=16_fix_route $(OPENROAD) flow/extract.tcl,fix_extract)
 	$(call run,FIX_PASS=post FIX_NAME=fix_post FIX_INPUT=16_fix_route $(OPENROAD) flow/fix.tcl,fix_post)
 
-FINAL_FROM := $(if $(filter 1,$(FIX_ROUND)),16_fix,15_swap)
+# threshold swaps chosen on the level timed flat with the partitions' netlists, where a level
+# sets FLAT_SWAP (flow/flat_swap.tcl): a netlist and extraction of the fix stage's database,
+# the choice at the slow corner, the check at the fast corner, and the swaps on the database
+FLAT_INPUTS := $(foreach master,$(sort $(foreach item,$(FLAT_PARTITIONS),$(lastword $(subst :, ,$(item))))),build/$(master)/final.v build/$(master)/final.spef)
+STA := sta -no_init -no_splash -exit -threads $(THREADS)
+$(OUT)/stamps/flat: FORCE $(OUT)/16_fix.odb
+	$(call stamp,flat,flow/flat_swap.tcl $(OPEN_INPUTS) $(FLAT_INPUTS) $(OUT)/16_fix.odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) FAST_LIBS RCX_RULES FLAT_SWAP_MARGIN_PS FLAT_PARTITIONS)
+$(OUT)/17_flat.odb: $(OUT)/stamps/flat
+	rm -f $@
+	$(call run,FLAT_STEP=netlist FLAT_INPUT=16_fix $(OPENROAD) flow/flat_swap.tcl,flat_netlist)
+	$(call run,FLAT_STEP=choose FLAT_INPUT=16_fix $(STA) flow/flat_swap.tcl,flat_choose)
+	$(call run,FLAT_STEP=check FLAT_INPUT=16_fix $(STA) flow/flat_swap.tcl,flat_check)
+	$(call run,FLAT_STEP=apply FLAT_INPUT=16_fix FLAT_OUTPUT=17_flat $(OPENROAD) flow/flat_swap.tcl,flat_apply)
+	test -f $@
+
+FINAL_FROM := $(if $(filter 1,$(FLAT_SWAP)),17_flat,$(if $(filter 1,$(FIX_ROUND)),16_fix,15_swap))
 $(OUT)/stamps/final: FORCE $(OUT)/$(FINAL_FROM).odb
 	$(call stamp,final,flow/final.tcl $(OPEN_INPUTS) $(BLOCK_FAST_LIBS) $(OUT)/$(FINAL_FROM).odb $(SDC_FILE) $(SDC_SOURCES),$(OPEN_SETTINGS) $(FINAL_SETTINGS))
 $(OUT)/final.odb: $(OUT)/stamps/final

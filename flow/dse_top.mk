@@ -154,6 +154,12 @@ export PORT_TRIM_SKIP := clk ctrl_clk scan_en scan_in*
 # ends with a second pass on the extraction of its routed database for hold; its runs on
 # full pass 16's top are in runs/routing.rst (Top, fix stage)
 export FIX_ROUND := 1
+# threshold swaps on the fix stage's database chosen on the top timed flat (flow/flat_swap.tcl):
+# full pass 19's top passed sign-off's slack with the partitions' views and missed flat setup
+# by 39.4 ps, on 17 paths from key_sel[0]_reg into the filter, whose view does not see the
+# slew at its input pins
+export FLAT_SWAP := 1
+export FLAT_PARTITIONS := u_lane0:dse_lane u_lane1:dse_lane u_lane2:dse_lane u_lane3:dse_lane u_filter:dse_filter
 export FIX_PORT_SKIP := clk ctrl_clk scan_en
 export FIX_BOUNDARY_SETUP_PS := 70
 export FIX_BOUNDARY_HOLD_PS := 30

@@ -1063,9 +1063,13 @@ proc fix_edge_obstructions {block shapes} {
 # strips along whole sides: on each partition's highest obstructed layer that has an open
 # layer above it within the top's routing layers (M6 under M7 at the top), along the sides
 # that run with the layer above's direction (west and east for M7), the layer above is
-# closed from FIX_EDGE_INSIDE_UM inside the side to twice its spacing and a width outside,
-# and the obstructed layer outside alone, over the side's whole length, less windows where a
-# supply shape of that layer stands. The local boxes of the fix stage's first trial on full
+# closed from FIX_EDGE_INSIDE_UM inside the side, or from the width that ROUTE_EDGE_STRIPS
+# gives that layer where it is wider, to twice its spacing and a width outside, and the
+# obstructed layer outside alone, over the side's whole length, less windows where a
+# supply shape of that layer stands. Full pass 19's top: with 0.4 um inside where the route
+# stage and the ECO rounds close M7 from 1.2 um, both passes of this stage left net4101 on
+# an M7 track 0.5 um inside lane 0's east edge, dropping by V6 to V4 in the lane's
+# obstruction (three shorts), after the route and both ECO rounds had ended clean. The local boxes of the fix stage's first trial on full
 # pass 16's top held the edge nets off their old places, and six of them dropped from M7 to
 # M6 at the same edge again, at other places along it: with the strips no M7 track within
 # reach of the side can drop to M6. Other nets with wires or vias of those layers in a strip
@@ -1074,6 +1078,12 @@ proc fix_edge_strips {block} {
   set dbu [$block getDefUnits]
   set tech [ord::get_db_tech]
   set inside [expr {round($::env(FIX_EDGE_INSIDE_UM) * $dbu)}]
+  set route_strip_layer ""
+  set route_strip_inside 0
+  if {[info exists ::env(ROUTE_EDGE_STRIPS)] && $::env(ROUTE_EDGE_STRIPS) ne ""} {
+    lassign $::env(ROUTE_EDGE_STRIPS) route_strip_layer route_strip_um
+    set route_strip_inside [expr {round($route_strip_um * $dbu)}]
+  }
   set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
   set strips {}
   foreach inst [fix_partitions $block] {
@@ -1103,7 +1113,10 @@ proc fix_edge_strips {block} {
     set above [$tech findRoutingLayer [expr {$chosen_level + 1}]]
     foreach target [list $above $layer] {
       set out [expr {2 * [$target getSpacing] + [$target getWidth]}]
-      set in [expr {$target eq $above ? $inside : 0}]
+      set in 0
+      if {$target eq $above} {
+        set in [expr {[$above getName] eq $route_strip_layer ? max($inside, $route_strip_inside) : $inside}]
+      }
       if {[$above getDirection] eq "VERTICAL"} {
         lappend strips [list [$target getName] [$inst getName] west \
           [expr {$pxl - $out}] [expr {$pyl - $out}] [expr {$pxl + $in}] [expr {$pyh + $out}]]

@@ -212,6 +212,12 @@ export BLOCK_GDS :=
 
 # the fix stage (flow/fix.tcl), the last scripted ECO on the routed database: off where empty
 export FIX_ROUND :=
+# threshold swaps chosen on the level timed flat with its partitions' netlists, after the fix
+# stage (flow/flat_swap.tcl): off where empty; the partitions as instance:master, and the
+# setup margin of the flat paths whose top cells are swapped
+export FLAT_SWAP :=
+export FLAT_PARTITIONS :=
+export FLAT_SWAP_MARGIN_PS := 10
 export FIX_PORT_SKIP := clk
 export FIX_PORT_MARGIN_PS := 15
 export FIX_BOUNDARY_SETUP_PS := 0
