@@ -638,13 +638,13 @@ Every figure below was read from the flow's reports, at the SS corner (0.63 V, 1
      - not read
    * - full pass 19
      - ``dse_top``
-     - from synthesis against this pass's lane and filter with the committed flow (fill over the edge clearances at the final stage): route and first ECO round to 0 violations; second ECO round running (runs/routing.rst)
-     - +24.9 at placement, +2.6 after the tree's repair, +69.5 at global route, +4.7 extracted after the route, -19.4 after the first ECO round
-     - 0 at global route
-     - +7.8 after the tree's repair, +9.9 at global route, -16.6 extracted after the route, -1.5 after the first ECO round
+     - from synthesis against this pass's lane and filter with the flow at commit dd05ce8 to the swap stage, then the fix and flat swap stages of commit b07e415, fill and stream-out; SIGNOFF PASS, flat timing passes (runs/routing.rst, runs/signoff.rst)
+     - +24.9 at placement, +69.5 at global route, +20.2 sign-off, +15.1 flat
      - 0
-     - 0 after the route and the first ECO round
-     - not read
-     - 80% with partitions at placement
+     - +2.1 sign-off at FF, +0.3 flat at FF
+     - 0
+     - 0
+     - 6,696 (sign-off)
+     - 82% with partitions at the final stage
 
 Records: first synthesis and the term count (synthesis.rst), the two placements (placement.rst), the nineteen full passes through routing (routing.rst), the sign-off runs (signoff.rst). Report excerpts of placement 2 are in excerpts/ and the layout pictures in images/.

@@ -29,16 +29,16 @@ dse_lane,timed_endpoints,44524
 dse_lane,wire_length_um,482433
 dse_top,bench_decoded_bytes_per_cycle,32
 dse_top,bench_index16_bytes_per_cycle,32
-dse_top,cell_area_um2,6697.35
+dse_top,cell_area_um2,6696.29
 dse_top,core_area_um2,111718
 dse_top,die_area_um2,114761
 dse_top,excepted_endpoints,8
 dse_top,exceptions,6
-dse_top,hold_slack_ns,0.006389
+dse_top,hold_slack_ns,0.002098
 dse_top,max_delays_ns,2.829
 dse_top,period_ns,0.943
-dse_top,power_mw,239.458
-dse_top,setup_slack_ns,0.034678
+dse_top,power_mw,239.267
+dse_top,setup_slack_ns,0.02022
 dse_top,synth_cells,34842
-dse_top,timed_endpoints,42688
-dse_top,wire_length_um,498221
+dse_top,timed_endpoints,42696
+dse_top,wire_length_um,499759
